@@ -1,0 +1,263 @@
+Physical plan
+=============
+
+``scrx`` is laid out along its data flow. Capture enters on the west edge and feeds four channel lanes that run east.
+The lanes feed the time-shared equalizer in the centre, which sits between its four tap macros, and the burst buffers
+and output registers take the east edge. Configuration and the clock enter on the north edge, and scan on the south
+edge. The block is one flat partition with six register-file macros, signals on M1 to M7, and power on M8 and M9.
+
+No run has measured this plan yet. Every figure in it is marked as one of the following, and measured figures will be
+added beside the plan figures with the run that made them:
+
+* *plan*: an estimate or a choice of this plan.
+* *target*: a limit of the specification.
+* *kit*: read from the LEF or Liberty of the ASAP7 kit. The SRAM macros have a typical view only, so every figure
+  that rests on them is an estimate.
+
+Floorplan
+---------
+
+The core is about 165 x 118 um (1.4:1, plan), and the die adds a margin of 2.16 um on every side (plan). Coordinates
+below start at the south-west corner of the core. The outline is resized once from the first placed and repaired run
+and fixed at RTL freeze.
+
+=================  ==============================  ===================================================================
+Region             Place (plan)                    Content
+=================  ==============================  ===================================================================
+Keep-out           x 0 to 30, y 0 to 30 um         No cell and no M1 to M7 shape. The M8 and M9 straps pass over it
+Lanes              x 0 to about 72 um              Capture registers at the west pins, then one horizontal lane per
+                                                   channel, channel 0 to the north. Channel 3 starts east of the
+                                                   keep-out
+Control            north strip, west of centre     Configuration receiver, hop controller and reset registers at the
+                                                   north pins
+Equalizer          x 72 to about 137 um            Tap macros in two columns of two. Multiply and update groups at
+                                                   each macro's pin edge, with the combine, slicer and error between
+                                                   the columns
+Output             x about 137 to 165 um           Burst macros flush with the east edge, one above and one below the
+                                                   output lane. Output registers at the east pins
+=================  ==============================  ===================================================================
+
+The macros stand only in R0 or MY. Both macro types have every signal pin on their west edge in R0, on M4, so these two
+orientations let every pin edge face its logic across a horizontal M4 escape.
+
+=================  ======================  ===========  ===========  ==================================================
+Instance           Cell                    Size (kit)   Orientation  Place (plan)
+=================  ======================  ===========  ===========  ==================================================
+``u_tap_ram0``     ``fakeregfile_64x64``   8.36 x 28.0  MY           West column (x = 72 um), north pair, pins east
+``u_tap_ram1``     ``fakeregfile_64x64``   8.36 x 28.0  R0           East column (x = 128 um), north pair, pins west
+``u_tap_ram2``     ``fakeregfile_64x64``   8.36 x 28.0  MY           West column, south pair, pins east
+``u_tap_ram3``     ``fakeregfile_64x64``   8.36 x 28.0  R0           East column, south pair, pins west
+``u_burst_ram0``   ``fakeregfile_128x64``  8.36 x 33.6  R0           Flush with the north-east corner, pins west
+``u_burst_ram1``   ``fakeregfile_128x64``  8.36 x 33.6  R0           Flush with the south-east corner, pins west
+=================  ======================  ===========  ===========  ==================================================
+
+The two tap pairs stand 14 um apart about the middle of the core height (plan). Macros 0 and 1 hold the filter halves
+that act on the X window and macros 2 and 3 those that act on the Y window. Each pair therefore shares one window, and
+the multiply groups between the columns take it from one side.
+
+A channel of about 10 um (plan) is left free of other logic at each macro pin edge for the pin escape, the pin
+registers and the hold buffers.
+
+===========  ===========================================  =====  =====  ==============================================
+Edge         Ports                                        Pins   Layer  Span (plan)
+===========  ===========================================  =====  =====  ==============================================
+West         ``cap_tdata``, ``cap_tvalid``                33     M4     y 35 to 116 um, above the keep-out
+North        ``cfg_*``, ``rst_n``, ``clk``                37     M5     ``clk`` at the centre, the rest west of it
+East         ``out_*``                                    72     M4     The band between the burst macros, about 47 um
+South        ``scan_in``, ``scan_out``, ``scan_en``       33     M5     x 35 um to the centre, east of the keep-out
+===========  ===========================================  =====  =====  ==============================================
+
+Every edge has ample room. The tightest is the east band, where 72 pins on about 47 um are about 0.65 um apart,
+against an M4 pitch of 48 nm (kit).
+
+The floorplan check in CI (``flow/check_floorplan.tcl``) holds the placed design and the flow's settings to this plan:
+utilization, the keep-out, pin sides, macro orientation, the scan chains and the routing layers.
+
+Sizes and margins
+-----------------
+
+Cell area and outline
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline follows from a count of the units at ``EQ_TAPS`` = 4, with flops at 0.29 um² (``DFFHQNx1``, kit) and an
+average of 0.09 um² for other cells (plan).
+
+==========================================  ==============  ==============  ====================
+Unit (plan)                                 Flops           Other cells     Synthesized (um²)
+==========================================  ==============  ==============  ====================
+Channel lanes (4)                           7,600           18,000          3,800
+Equalizer FIR and combine                   2,600           8,000           1,500
+LMS update                                  1,300           6,000           900
+Configuration, hop control and reset        600             1,000           260
+Burst writer and output                     400             500             160
+Total                                       12,500          33,500          6,620
+==========================================  ==============  ==============  ====================
+
+About 46,000 cells are synthesized (plan). Scan, the clock tree, timing repair and hold buffers add about 20 to 40%
+to their area by the time the design is routed (plan). Scan swaps every flop for its scan twin, which is 25% larger
+(0.36 um², kit), and adds about 14%. The clock tree, timing repair and hold buffers add 8 to 24%. With those buffers
+and the well taps the block has about 52,000 placed cells.
+
+Utilization is counted on the routed design as standard cells (well taps included, fill and decap excluded) and
+macros, over the core less the keep-out. The outline is derived from the middle of the growth range:
+
+=================================================  ==============  ======
+Item                                               Area (um²)      Status
+=================================================  ==============  ======
+Standard cells, synthesized                        6,620           plan
+Standard cells, routed (+30%)                      8,610           plan
+Four tap macros (8.36 x 28.0 each)                 936             kit
+Two burst macros (8.36 x 33.6 each)                562             kit
+Counted area                                       10,110          plan
+Core less keep-out at 54%                          18,720          plan
+Keep-out (30 x 30)                                 900             target
+Core                                               19,620          plan
+=================================================  ==============  ======
+
+At 1.4:1 a core of 19,620 um² is 165.7 x 118.4 um, so the outline is 165 x 118 um (19,470 um², plan). Over its
+18,570 um² outside the keep-out, the routed utilization comes to 51% at 20% growth, 54% at 30% and 58% at 40% (plan).
+The first placed and repaired run with scan and the tree replaces the estimate.
+
+The load is not even across the regions. On the same estimate (plan):
+
+===================  ============  ====================  ===========
+Region               Area (um²)    Cells and macros      Utilization
+===================  ============  ====================  ===========
+Lanes and control    7,596         5,280                 69%
+Equalizer            7,670         4,060                 53%
+Output               3,304         770                   23%
+===================  ============  ====================  ===========
+
+The placement is not fenced, so lane cells can spread past the west tap column through the space above and below it.
+If the first placed run shows the lanes this dense, move both tap columns east by up to 8 um, which the output region
+can spare. That brings the lanes to about 62%, the equalizer to 53% and the output region to 33% (plan).
+
+Tap macros and tap width
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equalizer must finish one output polarization in every cycle, because four channels at 125 MBd with two
+polarizations each give 1,000 M rows per second at a 1.0 GHz clock. Each row needs both of its filters, which is
+2 x ``EQ_TAPS`` complex taps, in one read. The four tap macros deliver 4 x 64 = 256 bits per cycle (kit), and each
+macro holds half of one filter, ``ceil(EQ_TAPS/2)`` taps of two components. The tap width per component is therefore
+``min(16, floor(32 / ceil(EQ_TAPS/2)))``.
+
+=========  =======================  =========  ===============================
+EQ_TAPS    Taps per macro (larger)  Tap width  Bits used of 64 (larger half)
+=========  =======================  =========  ===============================
+3          2                        16         64
+4          2                        16         64
+5          3                        10         60
+6          3                        10         60
+=========  =======================  =========  ===============================
+
+The read port is busy in every cycle, so no unit can add a read, and the LMS update takes its old taps from the FIR's
+own read. One bank per slot with two rows uses 16 of the 64 words of each macro.
+
+Burst buffers
+~~~~~~~~~~~~~
+
+A burst is 64 symbols of 32 bits, which is 32 words of 64 bits. Four channels need 4 x 32 = 128 words, so one
+``fakeregfile_128x64`` holds one burst of every channel, and two of them make the ping-pong pair. Four channels at
+125 MBd write one 64-bit word every 4 cycles on average, and the output reads at most 128 words in each 512-cycle burst
+period.
+
+Pin channels
+~~~~~~~~~~~~
+
+A tap macro has 208 signal pins on one 28 um edge, and a burst macro 210 on 33.6 um (kit). If every pin wire turned
+onto M5 beside the macro, it would need 208 vertical tracks at 48 nm, about 10 um. The same channel holds the pin
+registers (64 read data, 64 write data and about 14 address and enable flops, about 41 um²) and one hold buffer for
+each register-driven input (about 10 um²). Those fill less than a fifth of a 10 x 28 um channel (plan).
+
+Timing budget
+~~~~~~~~~~~~~
+
+Setup is closed at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+
+================================================================  =============  ======
+Item                                                              Figure (ps)    Status
+================================================================  =============  ======
+Clock period                                                      1000           target
+Setup uncertainty                                                 30             target
+5% derate on the launch clock, capture clock and data paths       about 50       plan
+Flop clock-to-output and setup                                    about 100      plan
+Left for logic and wires in one stage                             about 800      plan
+Extra setup uncertainty until the clock tree is built             30             plan
+Worst placed slack at SS allowed at RTL freeze                    -50            plan
+Hold uncertainty                                                  8              target
+================================================================  =============  ======
+
+The extra 30 ps before the tree stands for the planned skew and clock-path derate, so the freeze gate already pays for
+the tree.
+
+The macros' clock-to-output is 218 ps (kit, typical view), 240 ps with the 10% derate that a typical-only view gets.
+Logic after it would lose about 150 ps of its 800 ps stage, so every macro output is registered before any logic,
+and every macro input comes straight from a register.
+
+The macro input hold is 50 ps (kit), 55 ps derated. To cover most of it, the macros' clock pins see the edge ahead of
+their flops, by at least 40 ps at FF (plan). A tree buffer's delay at FF is 0.58 times its delay at SS, so the same
+advance is about 70 ps at SS, where it also gives the read path the same time back. At FF the path from a register to
+a macro input must then take at least 55 + 8 - 40 = 23 ps. An LVT flop's clock-to-output at FF is 26 to 28 ps at light
+load (kit), which leaves only a few picoseconds after the clock-path derate, so hold buffers are budgeted in the pin
+channels. Hold is judged at FF.
+
+Clock tree
+----------
+
+``clk`` enters at the centre of the north edge. Its sinks are about 12,500 flops (plan), the ``rclk`` and ``wclk`` pins
+of the six macros, and five clock gates (one per channel lane and one for the equalizer). The farthest sinks, in the
+south-east corner, are about 200 um of route from the entry.
+
+* The tree uses LVT buffers only. The Vt recovery ECO leaves it alone.
+* Clock wires are estimated on M5 before and during tree synthesis.
+* The lane gates stand at the roots of their lanes, and the equalizer gate in the centre. The gated subtrees are
+  balanced with the rest of the tree.
+* The macros' clock pins are taken off the tree ahead of the flops around them, by the advance above.
+* Register skew stays within 30 ps at SS (plan), and the port registers stay within 30 ps of the mean arrival, from
+  which the port budgets count.
+* Clock-pin slew is at most 60 ps at the typical corner (target).
+
+The shift mode uses the same tree at 100 MHz, where hold at FF is the only concern.
+
+Power grid
+----------
+
+================  ===========  ===========================================================
+Layer             Direction    Use
+================  ===========  ===========================================================
+M1, M2            along rows   Rails and followpins along the rows, stopped at the keep-out
+M5                vertical     Straps, stopped at the keep-out. They cross the macros and
+                               connect to the macros' M4 supply stripes
+M6                horizontal   Straps, stopped at the keep-out
+M7                vertical     Straps, stopped at the keep-out
+M8                horizontal   Straps over the whole block, the keep-out included
+M9                vertical     Straps over the whole block, with the supply pins
+================  ===========  ===========================================================
+
+The static drop limit is 2% of the supply on each rail (target), counted from the M9 pins. It is the block's share of
+the chip's budget, because the drop of the chip grid above the pins adds to it. The analysis assumes 3 mW for each
+macro, 18 mW for the six (target). The standard-cell power comes from the activity of the testbench's workload run
+(planned). The cells next to the keep-out take their supply from the straps on its north and east sides.
+
+Scan
+----
+
+Scan uses mux-D flops in 16 chains whose lengths differ by at most one flop, about 780 flops each (plan). Synthesis maps
+every flop to a flop that has a scan twin (``DFFHQNx``, whose twin is ``SDFHx`` of the same strength and Vt). The flow
+swaps them after the floorplan and stitches the chains in placement order after placement, so each chain stays
+local. The chain ports sit on the south edge east of the keep-out. ASAP7 scan flops give only QN, so the chains
+invert. The macros are not in the chains, but every flop around them is. Each clock gate takes ``scan_en`` as its test
+enable, so every flop shifts. A load takes about 7.8 us at 100 MHz (plan). The short links between neighbouring flops
+are the hold risk in shift mode at FF, and they get hold buffers there.
+
+Vt plan
+-------
+
+Synthesis maps every cell to LVT. Timing repair alone may use SLVT, up to 25% of the cells (target), which is about
+13,000 cells (plan). The multipliers are pipelined (three stages, then two for the adder tree) so that they do not need
+more than that.
+
+After closure, the Vt recovery ECO (``scrx_eco``) runs on the frozen database. It swaps cells with positive slack at SS
+to RVT until at least 35% of the cells are RVT (target), about 18,200 cells (plan). The three Vt libraries share
+footprints, so a swap moves no cell. Setup and hold must still be met at SS and FF in both modes, and the Vt shares and
+the typical-corner leakage are reported before and after the ECO.
