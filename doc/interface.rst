@@ -115,8 +115,8 @@ A hop to the channel's own slot                           Applied. The oscillato
 An idle hop with any slot field                           Applied. The slot is released for any later hop
 A second packet for a channel with a pending hop          Replaces the pending hop as soon as it is accepted
 A packet completed after ``t = 512B - 16``                Not decided at boundary ``B``. It waits for boundary ``B + 1``
-A replacement accepted after ``t = 512B - 16``            Cancels the earlier pending hop at once, so the channel does not
-                                                          change at ``B``, and the new hop waits for ``B + 1``
+A replacement accepted after ``t = 512B - 16``            The earlier hop, if due at ``B``, is already out of the pending
+                                                          store and is decided at ``B``. The new packet waits for ``B + 1``
 A hop count up to half the counter range ahead            Waits until the boundary's symbol count reaches it
 A hop count more than half the counter range ahead        Counts as past, and the hop is decided at the next boundary
 An LMS write and a FIR read of one tap word               Cannot meet. A write of row ``p`` is 13 cycles after its read, so

@@ -168,9 +168,10 @@ A configuration packet (format in :doc:`interface`) requests a hop of one channe
 a step size, or to idle. It carries a 16-bit symbol count ``H``. Each channel holds at most one pending hop, and a newer
 packet for the channel replaces it at once.
 
-At the boundary of burst ``B`` the pending hops are decided in channel order 0 to 3. A pending hop takes part if its
-packet's last word was accepted in a cycle ``t <= 512B - 16`` and if the boundary's symbol count is at or after ``H``,
-that is ``(64B - H) mod 2**16 < 2**15``. A hop that takes part leaves the pending store, and it is:
+In cycle ``t = 512B - 15`` every pending hop whose packet's last word was accepted in a cycle ``t <= 512B - 16``, and
+whose count is reached at the boundary's symbol count, that is ``(64B - H) mod 2**16 < 2**15``, leaves the pending
+store and is due at boundary ``B``. A packet accepted after that cycle becomes a new pending hop for a later boundary
+and does not withdraw a due hop. At the boundary the due hops are decided in channel order 0 to 3, and each one is:
 
 * An idle hop: the channel becomes idle and releases its slot. The slot field is ignored, and an idle hop is never
   discarded. An idle hop for an idle channel changes nothing.

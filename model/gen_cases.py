@@ -498,6 +498,7 @@ def run_hop_timing(capture):
     case.hop(2100, 1, 5, 4, count=5)
     case.expect(0, 1, 2, "applied, slot 6 mu 4")
     case.expect(0, 2, 0, "applied, slot 1 mu 3")
+    case.expect(0, 3, 3, "applied, slot 0 mu 3")
     case.expect(0, 4, 1, "applied, slot 2 mu 4")
     case.expect(0, 4, 3, "applied, slot 7 mu 3")
     case.expect(0, 5, 1, "applied, slot 5 mu 4")

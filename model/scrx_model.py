@@ -218,22 +218,31 @@ class ScrxModel:
     def control(self, stimulus, epoch, index, events):
         receiver = PacketReceiver()
         pending = [None] * CHANNELS
+        decided = [None] * CHANNELS
         state = [ChannelState(False, 0, 0, 0, False, 0) for _ in range(CHANNELS)]
         boundaries = []
         for n in range(epoch.origin, epoch.end):
             t = n - epoch.origin
+
+            # take the due hops out of the store at the cut
+            if t % BURST_CYCLES == BURST_CYCLES - DECISION_CUT + 1:
+                coming = (t + DECISION_CUT - 1) // BURST_CYCLES
+                for c in range(CHANNELS):
+                    hop = pending[c]
+                    if hop is None or (BURST_SYMBOLS * coming - hop.count) % COUNT_RANGE >= COUNT_RANGE // 2:
+                        continue
+                    decided[c] = hop
+                    pending[c] = None
 
             # decide pending hops at the boundary
             if t % BURST_CYCLES == 0:
                 burst = t // BURST_CYCLES
                 state = [s._replace(fill=False) for s in state]
                 for c in range(CHANNELS):
-                    hop = pending[c]
-                    if hop is None or hop.accepted > t - DECISION_CUT:
+                    hop = decided[c]
+                    decided[c] = None
+                    if hop is None:
                         continue
-                    if (BURST_SYMBOLS * burst - hop.count) % COUNT_RANGE >= COUNT_RANGE // 2:
-                        continue
-                    pending[c] = None
                     if hop.idle:
                         events.append(Event(n, index, burst, c, "idle" if state[c].active else "idle, already idle"))
                         state[c] = state[c]._replace(active=False)

@@ -1,0 +1,41 @@
+// Burst buffer macro
+
+module scrx_burst_ram (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask
+);
+
+  logic [63:0] macro_data;
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (macro_data),
+    .wclk      (clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+  // Register the read data at the macro pins
+  always_ff @(posedge clk) begin
+    read_data <= macro_data;
+  end
+
+  // Check that no write meets a read of the same word
+  always_ff @(posedge clk) begin
+    if (read_enable && write_enable) begin
+      assert (read_address != write_address)
+      else $error("burst RAM word %0d read and written in one cycle", read_address);
+    end
+  end
+
+endmodule
