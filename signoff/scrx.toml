@@ -2,7 +2,7 @@ include = "signoff/scrx.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/flow/results/asap7/scrx/base/1_synth.v"
+synth = "build/flow/results/asap7/scrx/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/scrx/base/6_final.odb"
 gds = "build/flow/results/asap7/scrx/base/6_final.gds"
 
@@ -13,6 +13,31 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The locked limits give port budgets only for func (cap, cfg, out) and shift (scan). The SDCs keep
+# the functional budgets in shift and give the scan ports half the period in func, so nothing is
+# unconstrained; sign-off's sdc check then needs these entries (an early run failed without them).
+[[timing.port]]
+name = ["cap_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,0 +1,3 @@
+# Whetstone-SCRX
+
+include flow/flow.mk

@@ -1,0 +1,330 @@
+# Floorplan check
+
+set failures 0
+proc fail {message} {
+    global failures
+    puts "FAIL: $message"
+    incr failures
+}
+proc note {message} {
+    puts "  $message"
+}
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+proc um {value} {
+    global dbu
+    return [format %.3f [expr {$value / double($dbu)}]]
+}
+proc overlaps {box x0 y0 x1 y1} {
+    return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+puts "Checking [file tail $::env(CHECK_DB)] against the floorplan"
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set keepout_size [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
+set kx0 [$core xMin]
+set ky0 [$core yMin]
+set kx1 [expr {$kx0 + $keepout_size}]
+set ky1 [expr {$ky0 + $keepout_size}]
+
+# Check the flow's settings
+puts "Settings"
+foreach {name expected} {MAX_ROUTING_LAYER M7 MIN_ROUTING_LAYER M2} {
+    if {$::env($name) ne $expected} {
+        fail "$name is $::env($name), not $expected"
+    }
+}
+note "routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), keep-out $::env(KEEPOUT_SIZE) um"
+
+# Measure utilization over the core less the keep-out
+puts "Utilization"
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu - pow($::env(KEEPOUT_SIZE), 2)}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+note [format "%d cells %.0f um2, macros %.0f um2, core less keep-out %.0f um2" $cells $cell_area $macro_area $core_area]
+note [format "utilization %.1f%% (band %s to %s%%)" $utilization $::env(UTILIZATION_MIN) $::env(UTILIZATION_MAX)]
+if {$utilization > $::env(UTILIZATION_MAX)} {
+    fail [format "utilization %.1f%% is above %s%%" $utilization $::env(UTILIZATION_MAX)]
+} elseif {$utilization < $::env(UTILIZATION_MIN)} {
+    note "utilization is below the band, so the outline can shrink"
+}
+
+# Check the keep-out: blockages present, no cell, no shape on M1 to M7
+puts "Keep-out [um $kx0] [um $ky0] [um $kx1] [um $ky1]"
+set blocked 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
+        set blocked 1
+    }
+}
+if {!$blocked} {
+    fail "no placement blockage covers the keep-out"
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] <= $kx0 && [$box yMin] <= $ky0 && [$box xMax] >= $kx1 && [$box yMax] >= $ky1} {
+        lappend obstructed [[$box getTechLayer] getName]
+    }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    if {$layer ni $obstructed} {
+        fail "no routing obstruction covers the keep-out on $layer"
+    }
+}
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $kx0 $ky0 $kx1 $ky1] && [$inst isPlaced]} {
+        incr intruders
+        if {$intruders <= 5} {
+            fail "[$inst getName] ([[$inst getMaster] getName]) lies in the keep-out"
+        }
+    }
+}
+set low_layers {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    lappend low_layers [$tech findLayer $layer]
+}
+proc low_via {via} {
+    global low_layers
+    foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+        if {$layer in $low_layers} {
+            return 1
+        }
+    }
+    return 0
+}
+set shapes 0
+foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![overlaps $sbox $kx0 $ky0 $kx1 $ky1]} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                set low [low_via $via]
+            } else {
+                set low [expr {[$sbox getTechLayer] in $low_layers}]
+            }
+            if {$low} {
+                incr shapes
+                if {$shapes <= 5} {
+                    fail "[$net getName] has a supply shape in the keep-out ([um [$sbox xMin]] [um [$sbox yMin]] [um [$sbox xMax]] [um [$sbox yMax]])"
+                }
+            }
+        }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        foreach shape [$wire getShapes] {
+            if {[overlaps [$shape getBox] $kx0 $ky0 $kx1 $ky1]} {
+                incr shapes
+                if {$shapes <= 5} {
+                    fail "[$net getName] is routed through the keep-out"
+                }
+            }
+        }
+    }
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[overlaps $box $kx0 $ky0 $kx1 $ky1] && [$box getTechLayer] in $low_layers} {
+                fail "pin [$bterm getName] lies in the keep-out"
+            }
+        }
+    }
+}
+note "$intruders cells and $shapes shapes of M1 to M7 inside"
+
+# Check pin sides and layers
+puts "Pins"
+set die_center [expr {([$die xMin] + [$die xMax]) / 2}]
+set sides {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set bpins [$bterm getBPins]
+    set box [$bterm getBBox]
+    if {[llength $bpins] == 0 || [$box dx] == 0} {
+        fail "pin $name is not placed"
+        continue
+    }
+    set layer [[[lindex [[lindex $bpins 0] getBoxes] 0] getTechLayer] getName]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    if {$supply} {
+        if {$layer ne "M9"} {
+            fail "supply pin $name is on $layer, not M9"
+        }
+        continue
+    }
+    if {[$tech findLayer $layer] ni $low_layers} {
+        fail "pin $name is on $layer, above M7"
+    }
+    if {[$box xMin] <= [$die xMin]} {
+        set side west
+    } elseif {[$box xMax] >= [$die xMax]} {
+        set side east
+    } elseif {[$box yMax] >= [$die yMax]} {
+        set side north
+    } elseif {[$box yMin] <= [$die yMin]} {
+        set side south
+    } else {
+        fail "pin $name is not on the die edge"
+        continue
+    }
+    dict incr sides $side
+    if {[regexp {^cap_} $name]} {
+        set wanted west
+        if {[$box yMin] < $ky1} {
+            fail "pin $name is beside the keep-out"
+        }
+    } elseif {[regexp {^(cfg_|rst_n$|clk$)} $name]} {
+        set wanted north
+    } elseif {[regexp {^out_} $name]} {
+        set wanted east
+    } elseif {[regexp {^scan_} $name]} {
+        set wanted south
+        if {[$box xMin] < $kx1} {
+            fail "pin $name is beside the keep-out"
+        }
+    } else {
+        fail "pin $name has no side in the floorplan"
+        continue
+    }
+    if {$side ne $wanted} {
+        fail "pin $name is on the $side edge, not the $wanted"
+    }
+    if {$name eq "clk" && abs(([$box xMin] + [$box xMax]) / 2 - $die_center) > 2 * $dbu} {
+        fail "clk is [um [expr {([$box xMin] + [$box xMax]) / 2 - $die_center}]] um from the centre of the north edge"
+    }
+}
+note "pins by edge: $sides"
+
+# Check macros: place, orientation and pin edge
+puts "Macros"
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+set tap_x {}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    note [format "%-32s %-18s %-3s %8s %8s" $name $master $orient [um [$box xMin]] [um [$box yMin]]]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+        fail "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        fail "$name lies outside the core"
+    }
+    if {[overlaps $box $kx0 $ky0 $kx1 $ky1]} {
+        fail "$name lies in the keep-out"
+    }
+    set grid [$tech getManufacturingGrid]
+    if {[$box xMin] % $grid || [$box yMin] % $grid} {
+        fail "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [string compare [$other getName] $name] > 0} {
+            set obox [$other getBBox]
+            if {[overlaps $box [$obox xMin] [$obox yMin] [$obox xMax] [$obox yMax]]} {
+                fail "$name overlaps [$other getName]"
+            }
+        }
+    }
+    if {$orient ni {R0 MY}} {
+        fail "$name stands in $orient, not R0 or MY"
+        continue
+    }
+    if {$master eq "fakeregfile_64x64"} {
+        dict set tap_x $name [expr {([$box xMin] + [$box xMax]) / 2}]
+    } elseif {$master eq "fakeregfile_128x64"} {
+        if {$orient ne "R0"} {
+            fail "$name must face west (R0)"
+        }
+    } else {
+        fail "$name ($master) has no place in the floorplan"
+    }
+}
+if {[dict size $tap_x] != 4} {
+    fail "found [dict size $tap_x] tap register files, not four"
+} else {
+    set middle [expr {([tcl::mathfunc::min {*}[dict values $tap_x]] + [tcl::mathfunc::max {*}[dict values $tap_x]]) / 2}]
+    foreach inst $macros {
+        if {![dict exists $tap_x [$inst getName]]} {
+            continue
+        }
+        set wanted [expr {[dict get $tap_x [$inst getName]] < $middle ? "MY" : "R0"}]
+        if {[$inst getOrient] ne $wanted} {
+            fail "[$inst getName] stands in [$inst getOrient], so its pins do not face the multipliers"
+        }
+    }
+}
+
+# Check that no signal is routed above M7
+puts "Routing layers"
+set high 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    foreach shape [$wire getShapes] {
+        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+        if {$layer ne "NULL" && $layer ni $low_layers && [$layer getType] eq "ROUTING"} {
+            incr high
+        }
+    }
+}
+if {$high} {
+    fail "$high signal wire shapes above M7"
+}
+note "$high signal shapes above M7"
+
+# Check that every flop has a scan input
+puts "Scan"
+set plain 0
+set scan 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^SDFH} [$master getName]]} {
+        incr scan
+    } elseif {[$master isSequential] && ![regexp {^ICG} [$master getName]] && ![$master isBlock]} {
+        incr plain
+    }
+}
+note "$scan scan flops, $plain other flops"
+if {$plain} {
+    fail "$plain flops without a scan input"
+}
+
+if {$failures} {
+    puts "Floorplan check: $failures failures"
+    exit 1
+}
+puts "Floorplan check: pass"

@@ -1,0 +1,80 @@
+# Whetstone-SCRX flow settings
+
+export PLATFORM    = asap7
+export DESIGN_NAME = scrx
+export DESIGN_NICKNAME = scrx
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(DESIGN_CONFIG)))
+ROOT_DIR := $(abspath $(FLOW_DIR)/..)
+KIT_DIR   = $(FLOW_HOME)/platforms/asap7
+
+# Design sources
+ifeq ($(origin VERILOG_FILES),undefined)
+  VERILOG_FILES := $(addprefix $(ROOT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT_DIR)/design.json"))["files"]))'))
+endif
+export VERILOG_FILES
+export SDC_FILE      ?= $(ROOT_DIR)/constraints/func.sdc
+export EQ_TAPS       ?= 4
+export VERILOG_TOP_PARAMS = EQ_TAPS $(EQ_TAPS)
+
+# Register files
+export ADDITIONAL_LEFS = $(KIT_DIR)/lef/fakeregfile_64x64.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(KIT_DIR)/lib/NLDM/fakeregfile_64x64.lib $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export ASAP7_USE_VT            = LVT SLVT
+export CORNER                  = WC
+
+# Corners for repair
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# Floorplan outline
+export CORE_WIDTH   ?= 165.024
+export CORE_HEIGHT  ?= 117.99
+export DIE_MARGIN   ?= 2.16
+export KEEPOUT_SIZE ?= 30
+export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(DIE_MARGIN)" | bc)
+export CORE_AREA = $(DIE_MARGIN) $(DIE_MARGIN) $(shell echo "$(CORE_WIDTH) + $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + $(DIE_MARGIN)" | bc)
+
+# Floorplan steps
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/dont_use.tcl
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X    = 2
+export MACRO_ROWS_HALO_Y    = 2
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
+
+# Placement
+export PLACE_DENSITY ?= 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/connect.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS ?= 1
+
+# Register file columns, from the west edge of the core (um)
+export TAP_WEST_X  ?= 72
+export TAP_EAST_X  ?= 128
+export TAP_ROW_GAP ?= 14
+
+# Utilization band for the floorplan check (%)
+export UTILIZATION_MIN ?= 48
+export UTILIZATION_MAX ?= 62
+
+# Clock tree
+export SCRX_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,70 @@
+# Physical design flow targets
+
+FLOW_HOME  ?= /opt/orfs/flow
+NUM_CORES  ?= 4
+EQ_TAPS    ?= 4
+FLOW_BUILD ?= build/flow
+
+# Keep flops off DFFHQx4, which has no scan twin, and keep SLVT out of synthesis so that only repair uses it.
+DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(FLOW_BUILD)) \
+	NUM_CORES=$(NUM_CORES) \
+	EQ_TAPS=$(EQ_TAPS) \
+	$(if $(VERILOG_FILES),VERILOG_FILES="$(VERILOG_FILES)")
+
+FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
+FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
+
+.PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan flow_clean
+
+synth:
+	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
+
+floorplan: synth
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" floorplan
+
+place: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" place
+
+# Report placed timing, Vt mix and a picture of the layout
+place_report: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_place_report run
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/layout_image.tcl IMAGE_DB=$(abspath $(FLOW_RESULTS))/3_place.odb \
+		IMAGE_RESOLUTION=0.4 IMAGE_FILE=$(abspath $(FLOW_BUILD))/3_place.png RUN_LOG_NAME_STEM=3_place_image run
+
+# Estimate static drop on the placed design with 3 mW a register file
+ir_estimate: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/ir_estimate.tcl RUN_LOG_NAME_STEM=3_place_ir run
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+
+gds: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
+# Run through global placement, then hold the result to its constraints and floorplan
+ci: floorplan
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl \
+		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb \
+		CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_ENDPOINTS=1 RUN_LOG_NAME_STEM=ci_func run
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl \
+		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb \
+		CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_ENDPOINTS=0 RUN_LOG_NAME_STEM=ci_shift run
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
+		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan run
+	signoff run signoff/scrx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+check_floorplan:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
+		CHECK_DB=$(abspath $(or $(CHECK_DB),$(FLOW_RESULTS)/3_place.odb)) RUN_LOG_NAME_STEM=check_floorplan run
+
+flow_clean:
+	rm -rf $(FLOW_BUILD)

@@ -1,0 +1,11 @@
+# Constraints after the clock tree
+
+# Read the constraints again with the tree built, so that the port delays count from the mean clock arrival
+# and the extra setup uncertainty of the placement stage is dropped.
+set ::clock_tree_built 1
+read_sdc $::env(SCRX_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper -setup -hold
+detailed_placement
+global_connect
