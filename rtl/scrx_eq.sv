@@ -75,8 +75,12 @@ module scrx_eq #(
   logic signed [7:0]                output_im;
   logic signed [7:0]                y_re;
   logic signed [7:0]                y_im;
+  logic signed [8:0]                slice_re;
+  logic signed [8:0]                slice_im;
   logic signed [8:0]                error_re;
   logic signed [8:0]                error_im;
+  logic signed [9:0]                error_sum;
+  logic                             reread;
 
   logic [4:0]                       init_count;
   logic                             initializing;
@@ -88,18 +92,27 @@ module scrx_eq #(
   assign update_phase = symbol[1:0] + channel;
   assign update_now = chan_active[channel] && !chan_fill[channel] && update_phase == 2'd0;
 
+  // Read the updated row again one frame later for its old taps, from the bank that the
+  // update read even if the channel has hopped or gone idle since. Such a frame is a fill
+  // or idle frame, so its filter output is never sent.
+  assign reread = stage_update[8];
+
   // Drive each macro from its own registers
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_read_enable <= 4'd0;
     end else begin
-      tap_read_enable <= {4{chan_active[channel]}};
+      tap_read_enable <= {4{chan_active[channel] || reread}};
     end
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < 4; g++) begin
-      tap_read_address[g] <= {2'b00, chan_slot[channel], row};
+      if (reread) begin
+        tap_read_address[g] <= {2'b00, stage_slot[8], row};
+      end else begin
+        tap_read_address[g] <= {2'b00, chan_slot[channel], row};
+      end
     end
   end
 
@@ -158,21 +171,17 @@ module scrx_eq #(
     ) u_group (
       .clk            (clk),
       .samples        (samples),
-      .sample_load    (stage_valid[2] && !stage_row[2]),
-      .sample_channel (stage_channel[2]),
+      .sample_load    (stage_valid[3] && !stage_row[3]),
+      .sample_channel (stage_channel[3]),
       .tap_word       (tap_read_data[g]),
       .partial_re     (partial_re[g]),
       .partial_im     (partial_im[g]),
-      .hold_load      (stage_update[3]),
-      .hold_parity    (stage_index[3][0]),
-      .hold_row       (stage_row[3]),
+      .hold_load      (stage_update[5] && !stage_row[5]),
       .error_re       (error_re),
       .error_im       (error_im),
-      .product_parity (stage_index[10][0]),
-      .round_step     (stage_mu[11]),
-      .shift_step     (stage_mu[12]),
-      .update_parity  (stage_index[13][0]),
-      .update_row     (stage_row[13]),
+      .error_sum      (error_sum),
+      .round_step     (stage_mu[10]),
+      .shift_step     (stage_mu[11]),
       .write_word     (group_write[g])
     );
   end
@@ -216,10 +225,14 @@ module scrx_eq #(
   end
 
   // Slice and form the error of update rows
+  assign slice_re = (y_re < 0 ? -9'sd32 : 9'sd32) - y_re;
+  assign slice_im = (y_im < 0 ? -9'sd32 : 9'sd32) - y_im;
+
   always_ff @(posedge clk) begin
     if (stage_update[9]) begin
-      error_re <= (y_re < 0 ? -9'sd32 : 9'sd32) - y_re;
-      error_im <= (y_im < 0 ? -9'sd32 : 9'sd32) - y_im;
+      error_re <= slice_re;
+      error_im <= slice_im;
+      error_sum <= 10'(slice_re) + 10'(slice_im);
     end
   end
 

@@ -13,20 +13,21 @@ module scrx_lane #(
 );
 
   logic [31:0]       capture;
-  logic [31:0]       capture_delayed;
   logic signed [9:0] cosine;
   logic signed [9:0] sine;
-  logic signed [9:0] mixed [4];
-  logic signed [9:0] first [4];
-  logic signed [9:0] second [4];
-  logic              first_load;
-  logic              second_load;
+  logic [3:0][9:0]   mixed;
+  logic [3:0][9:0]   first;
+  logic [3:0][9:0]   second;
+  logic [1:0][1:0]   first_loaded;
+  logic [3:0]        second_loaded;
+  logic              first_advance;
+  logic [1:0]        first_component;
+  logic [1:0]        second_component;
   logic              window_load;
 
-  // Register the capture, then wait for the oscillator's lookup
+  // Register the capture beside the oscillator's lookup
   always_ff @(posedge clk) begin
     capture <= sample_in;
-    capture_delayed <= capture;
   end
 
   scrx_nco u_nco (
@@ -40,8 +41,8 @@ module scrx_lane #(
   // Mix both polarizations
   scrx_mixer u_mixer_x (
     .clk       (clk),
-    .sample_re (capture_delayed[7:0]),
-    .sample_im (capture_delayed[15:8]),
+    .sample_re (capture[7:0]),
+    .sample_im (capture[15:8]),
     .cosine    (cosine),
     .sine      (sine),
     .mixed_re  (mixed[0]),
@@ -50,41 +51,64 @@ module scrx_lane #(
 
   scrx_mixer u_mixer_y (
     .clk       (clk),
-    .sample_re (capture_delayed[23:16]),
-    .sample_im (capture_delayed[31:24]),
+    .sample_re (capture[23:16]),
+    .sample_im (capture[31:24]),
     .cosine    (cosine),
     .sine      (sine),
     .mixed_re  (mixed[2]),
     .mixed_im  (mixed[3])
   );
 
-  // Keep even mixer samples, then even first-stage samples
-  assign first_load = !frame_phase[0];
-  assign second_load = frame_phase[1:0] == 2'd3;
+  // Serve I and Q of one polarization on alternate cycles, keeping even mixer samples
+  assign first_component = {1'b0, frame_phase[0]};
+
+  scrx_halfband #(
+    .COMPONENTS (2),
+    .FIRST_LATE (1)
+  ) u_first_x (
+    .clk         (clk),
+    .advance     (1'b1),
+    .component   (first_component),
+    .sample      (mixed[1:0]),
+    .output_load (first_loaded[0]),
+    .decimated   (first[1:0])
+  );
+
+  scrx_halfband #(
+    .COMPONENTS (2),
+    .FIRST_LATE (1)
+  ) u_first_y (
+    .clk         (clk),
+    .advance     (1'b1),
+    .component   (first_component),
+    .sample      (mixed[3:2]),
+    .output_load (first_loaded[1]),
+    .decimated   (first[3:2])
+  );
+
+  // Serve all four components in turn, keeping even first-stage samples
+  assign first_advance = !frame_phase[0];
+  assign second_component = frame_phase[1:0] + 2'd1;
+
+  scrx_halfband #(
+    .COMPONENTS (4),
+    .FIRST_LATE (2)
+  ) u_second (
+    .clk         (clk),
+    .advance     (first_advance),
+    .component   (second_component),
+    .sample      (first),
+    .output_load (second_loaded),
+    .decimated   (second)
+  );
 
   for (genvar n = 0; n < 4; n++) begin : g_component
     logic signed [9:0] line [1:EQ_TAPS-1];
     logic signed [9:0] newest [EQ_TAPS];
 
-    scrx_halfband u_first (
-      .clk         (clk),
-      .advance     (1'b1),
-      .load_output (first_load),
-      .sample      (mixed[n]),
-      .decimated   (first[n])
-    );
-
-    scrx_halfband u_second (
-      .clk         (clk),
-      .advance     (first_load),
-      .load_output (second_load),
-      .sample      (first[n]),
-      .decimated   (second[n])
-    );
-
     // Keep the newest decimated samples for the window
     always_ff @(posedge clk) begin
-      if (second_load) begin
+      if (second_loaded[n]) begin
         line[1] <= second[n];
         for (int k = 2; k < EQ_TAPS; k++) begin
           line[k] <= line[k-1];

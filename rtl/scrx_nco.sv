@@ -14,8 +14,6 @@ module scrx_nco (
   logic [7:0]  cosine_address;
   logic [8:0]  sine_entry;
   logic [8:0]  cosine_entry;
-  logic [8:0]  sine_magnitude;
-  logic [8:0]  cosine_magnitude;
   logic        sine_negative;
   logic        cosine_negative;
 
@@ -43,17 +41,13 @@ module scrx_nco (
     .value   (cosine_entry)
   );
 
-  always_ff @(posedge clk) begin
-    sine_magnitude <= sine_entry;
-    cosine_magnitude <= cosine_entry;
-    sine_negative <= index[9];
-    cosine_negative <= index[9] ^ index[8];
-  end
-
   // Apply the quadrant's sign
+  assign sine_negative = index[9];
+  assign cosine_negative = index[9] ^ index[8];
+
   always_ff @(posedge clk) begin
-    sine <= sine_negative ? -signed'({1'b0, sine_magnitude}) : signed'({1'b0, sine_magnitude});
-    cosine <= cosine_negative ? -signed'({1'b0, cosine_magnitude}) : signed'({1'b0, cosine_magnitude});
+    sine <= sine_negative ? -signed'({1'b0, sine_entry}) : signed'({1'b0, sine_entry});
+    cosine <= cosine_negative ? -signed'({1'b0, cosine_entry}) : signed'({1'b0, cosine_entry});
   end
 
 endmodule
