@@ -300,7 +300,9 @@ def run_idle_active(capture):
                    "R7: channel 0 leaves slot 2 by going idle at boundary 3, bank 2 must not drift while it is "
                    "idle, and channel 2 takes slot 2 at boundary 7 bit-exact",
                    "R8: channel 0 becomes active again at boundary 6 (slot 5) and channel 3 is idle for one burst "
-                   "(boundaries 4 and 5), both bit-exact after the activation"]
+                   "(boundaries 4 and 5), both bit-exact after the activation",
+                   "Channels 0, 1 and 3 go idle at boundary 9, so channel 2 runs alone for two bursts and the "
+                   "equalizer's clock must stay on for it"]
     case.reset(0, 10)
     case.hop(10, 0, 2, 4)
     case.hop(20, 1, 6, 4)
@@ -310,6 +312,9 @@ def run_idle_active(capture):
     case.hop(2100, 3, 1, 5)
     case.hop(2700, 0, 5, 4)
     case.hop(3200, 2, 2, 4)
+    case.hop(4200, 0, idle=True)
+    case.hop(4210, 1, idle=True)
+    case.hop(4220, 3, idle=True)
     case.expect(0, 1, 0, "applied, slot 2 mu 4")
     case.expect(0, 1, 1, "applied, slot 6 mu 4")
     case.expect(0, 1, 3, "applied, slot 1 mu 5")
@@ -318,6 +323,9 @@ def run_idle_active(capture):
     case.expect(0, 5, 3, "applied, slot 1 mu 5")
     case.expect(0, 6, 0, "applied, slot 5 mu 4")
     case.expect(0, 7, 2, "applied, slot 2 mu 4")
+    case.expect(0, 9, 0, "idle")
+    case.expect(0, 9, 1, "idle")
+    case.expect(0, 9, 3, "idle")
     return case
 
 
@@ -479,11 +487,11 @@ def run_saturation(capture):
 def run_hop_timing(capture):
     case = Case("hop_timing", 5320, capture([1, 2, 3, 5, 6, 7], 20), 110)
     case.covers = ["Decision cut: channel 0's packet ends at t = 1008 = 512*2-16 and is applied at boundary 2, "
-                   "channel 1's ends at t = 1521 = 512*3-15 and waits for boundary 4",
+                   "channel 1's ends at t = 1524 = 512*3-12 and waits for boundary 4",
                    "Replacement: channel 2's packet for slot 4 is replaced by one for slot 6 with H=64 (applied at "
-                   "boundary 1, count equal to the boundary's); channel 3's packet for slot 0 (t = 1500) is "
-                   "replaced at t = 1530, after the cut of boundary 3, so neither is applied at 3 and the "
-                   "newer one (slot 7) is applied at boundary 4",
+                   "boundary 1, count equal to the boundary's); channel 3's packet for slot 0 (t = 1500) is due at "
+                   "boundary 3 and is applied there, although a packet for slot 7 ends at t = 1521 = 512*3-15, "
+                   "between the cut and channel 3's decision; the newer one is applied at boundary 4",
                    "Hop count in the future: channel 0 to slot 3 with H=330, sent at t = 1800, waits for "
                    "boundary 6 (first boundary with 64B >= 330)",
                    "Hop count in the past: channel 1 to slot 5 with H=5, sent at t = 2100, applied at boundary 5"]
@@ -492,8 +500,8 @@ def run_hop_timing(capture):
     case.hop(300, 2, 6, 4, count=64)
     case.hop(1008, 0, 1, 3)
     case.hop(1500, 3, 0, 3)
-    case.hop(1521, 1, 2, 4)
-    case.hop(1530, 3, 7, 3)
+    case.hop(1521, 3, 7, 3)
+    case.hop(1524, 1, 2, 4)
     case.hop(1800, 0, 3, 3, count=330)
     case.hop(2100, 1, 5, 4, count=5)
     case.expect(0, 1, 2, "applied, slot 6 mu 4")
