@@ -26,8 +26,8 @@ export GDS_ALLOW_EMPTY = fake.*
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS              = -noabc
-export ADDER_MAP_FILE          =
+# Full adders map to FAx1 through the platform's adder map, and carry chains stay Kogge-Stone
+export SYNTH_ARGS              =
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export ASAP7_USE_VT            = LVT SLVT
 export CORNER                  = WC
