@@ -104,7 +104,7 @@ run that has not been made yet.
        another at a boundary, the last write of the old channel can land in the cycle in which the new channel reads
        the same word.
      - Medium
-     - The write reaches the macros exactly 13 cycles after its row read. That delay is odd, so the write always
+     - The write reaches the macros exactly 15 cycles after its row read. That delay is odd, so the write always
        falls in a cycle that reads the other row.
      - The tap RAM wrapper's assertion in every bench run, and bench run ``hop_handover``
 

@@ -119,7 +119,7 @@ A replacement accepted after ``t = 512B - 16``            The earlier hop, if du
                                                           store and is decided at ``B``. The new packet waits for ``B + 1``
 A hop count up to half the counter range ahead            Waits until the boundary's symbol count reaches it
 A hop count more than half the counter range ahead        Counts as past, and the hop is decided at the next boundary
-An LMS write and a FIR read of one tap word               Cannot meet. A write of row ``p`` is 13 cycles after its read, so
+An LMS write and a FIR read of one tap word               Cannot meet. A write of row ``p`` is 15 cycles after its read, so
                                                           it falls in a cycle that reads row ``1 - p``
 An LMS write into a bank after its channel hopped away    Completes into the old bank, which keeps the taps for the slot
 A burst read and a burst write of one buffer              Cannot meet. The last write of burst ``B`` lands before cycle

@@ -143,8 +143,8 @@ where ``h_pq[k]`` is the value that symbol ``f`` read. The new row is written ba
 even if the channel has left that slot since. It is seen by reads of symbol ``f + 2`` and later, and never by symbol
 ``f + 1``.
 
-In the RTL the write reaches the macros exactly 13 cycles after the row's read, and 5 cycles after its error is
-registered. Thirteen is odd, so a write of row ``p`` always falls in a cycle that reads the other row and never meets a
+In the RTL the write reaches the macros exactly 15 cycles after the row's read, and 6 cycles after its error is
+registered. Fifteen is odd, so a write of row ``p`` always falls in a cycle that reads the other row and never meets a
 read of the same word, even when a slot passes to another channel at a boundary.
 
 Tap storage and initialization

@@ -14,7 +14,7 @@ ifeq ($(origin VERILOG_FILES),undefined)
 endif
 export VERILOG_FILES
 export SDC_FILE      ?= $(ROOT_DIR)/constraints/func.sdc
-export EQ_TAPS       ?= 4
+export EQ_TAPS       ?= 3
 export VERILOG_TOP_PARAMS = EQ_TAPS $(EQ_TAPS)
 
 # Register files

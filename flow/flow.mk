@@ -2,7 +2,7 @@
 
 FLOW_HOME  ?= /opt/orfs/flow
 NUM_CORES  ?= 4
-EQ_TAPS    ?= 4
+EQ_TAPS    ?= 3
 FLOW_BUILD ?= build/flow
 
 # Keep flops off DFFHQx4, which has no scan twin, and keep SLVT out of synthesis so that only repair uses it.

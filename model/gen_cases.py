@@ -614,7 +614,7 @@ def write_case(case, result, folder, eq_taps, extra):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the Whetstone-SCRX test cases")
-    parser.add_argument("--eq-taps", type=int, default=4)
+    parser.add_argument("--eq-taps", type=int, default=3)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("runs", nargs="*", help="names of the runs to write (default all)")
     args = parser.parse_args()

@@ -1,7 +1,7 @@
 // Whetstone-SCRX subcarrier receiver
 
 module scrx #(
-  parameter int EQ_TAPS = 4
+  parameter int EQ_TAPS = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

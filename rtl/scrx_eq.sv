@@ -1,7 +1,7 @@
 // Time-shared MIMO equalizer
 
 module scrx_eq #(
-  parameter  int EQ_TAPS = 4,
+  parameter  int EQ_TAPS = 3,
   localparam int WINDOW_BITS = 40 * EQ_TAPS
 ) (
   input  logic                        clk,
@@ -45,7 +45,7 @@ module scrx_eq #(
   localparam logic [63:0] UNIT_WORD = 64'(2 ** (TAP_WIDTH - 2)) << (2 * TAP_WIDTH * MAIN_TAP);
 
   // Stage k holds a row in the k-th cycle after its read address was chosen
-  localparam int LAST = 13;
+  localparam int LAST = 15;
 
   logic [1:0]                       channel;
   logic                             row;
@@ -65,6 +65,8 @@ module scrx_eq #(
   logic signed [PARTIAL_WIDTH-1:0]  partial_re [4];
   logic signed [PARTIAL_WIDTH-1:0]  partial_im [4];
   logic [63:0]                      group_write [4];
+  logic signed [PARTIAL_WIDTH:0]    pair_re [2];
+  logic signed [PARTIAL_WIDTH:0]    pair_im [2];
   logic signed [SUM_WIDTH-1:0]      sum_re;
   logic signed [SUM_WIDTH-1:0]      sum_im;
   logic signed [SUM_WIDTH:0]        biased_re;
@@ -77,9 +79,6 @@ module scrx_eq #(
   logic signed [7:0]                y_im;
   logic signed [8:0]                slice_re;
   logic signed [8:0]                slice_im;
-  logic signed [8:0]                error_re;
-  logic signed [8:0]                error_im;
-  logic signed [9:0]                error_sum;
   logic                             reread;
 
   logic [4:0]                       init_count;
@@ -177,19 +176,25 @@ module scrx_eq #(
       .partial_re     (partial_re[g]),
       .partial_im     (partial_im[g]),
       .hold_load      (stage_update[5] && !stage_row[5]),
-      .error_re       (error_re),
-      .error_im       (error_im),
-      .error_sum      (error_sum),
-      .round_step     (stage_mu[10]),
-      .shift_step     (stage_mu[11]),
+      .error_load     (stage_update[10]),
+      .late_load      (stage_update[10] && !stage_row[10]),
+      .slice_re       (slice_re),
+      .slice_im       (slice_im),
+      .round_step     (stage_mu[11]),
+      .shift_step     (stage_mu[12]),
       .write_word     (group_write[g])
     );
   end
 
-  // Add the four partial sums
+  // Add the four partial sums in pairs
+  assign pair_re[0] = partial_re[0] + partial_re[1];
+  assign pair_re[1] = partial_re[2] + partial_re[3];
+  assign pair_im[0] = partial_im[0] + partial_im[1];
+  assign pair_im[1] = partial_im[2] + partial_im[3];
+
   always_ff @(posedge clk) begin
-    sum_re <= partial_re[0] + partial_re[1] + partial_re[2] + partial_re[3];
-    sum_im <= partial_im[0] + partial_im[1] + partial_im[2] + partial_im[3];
+    sum_re <= pair_re[0] + pair_re[1];
+    sum_im <= pair_im[0] + pair_im[1];
   end
 
   // Round half up
@@ -224,34 +229,26 @@ module scrx_eq #(
     y_im <= output_im;
   end
 
-  // Slice and form the error of update rows
+  // Slice and form the error, which each group registers for update rows
   assign slice_re = (y_re < 0 ? -9'sd32 : 9'sd32) - y_re;
   assign slice_im = (y_im < 0 ? -9'sd32 : 9'sd32) - y_im;
-
-  always_ff @(posedge clk) begin
-    if (stage_update[9]) begin
-      error_re <= slice_re;
-      error_im <= slice_im;
-      error_sum <= 10'(slice_re) + 10'(slice_im);
-    end
-  end
 
   // Present the symbol with its second row
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_valid <= 1'b0;
     end else begin
-      sym_valid <= stage_valid[8] && stage_row[8];
+      sym_valid <= stage_valid[9] && stage_row[9];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (stage_row[8]) begin
-      sym_channel <= stage_channel[8];
-      sym_index <= stage_index[8];
-      sym_burst <= stage_burst[8];
-      sym_slot <= stage_slot[8];
-      sym_fill <= stage_fill[8];
+    if (stage_row[9]) begin
+      sym_channel <= stage_channel[9];
+      sym_index <= stage_index[9];
+      sym_burst <= stage_burst[9];
+      sym_slot <= stage_slot[9];
+      sym_fill <= stage_fill[9];
       sym_data <= {output_im, output_re, y_im, y_re};
     end
   end
@@ -273,7 +270,7 @@ module scrx_eq #(
   assign identity_word[2] = init_count[0] ? UNIT_WORD : 64'd0;
   assign identity_word[3] = 64'd0;
 
-  // Write identity taps first, then the updates 13 cycles after their reads
+  // Write identity taps first, then the updates 15 cycles after their reads
   always_ff @(posedge clk) begin
     if (rst) begin
       tap_write_enable <= 4'd0;

@@ -1,7 +1,7 @@
 // Channel lane
 
 module scrx_lane #(
-  parameter  int EQ_TAPS = 4,
+  parameter  int EQ_TAPS = 3,
   localparam int WINDOW_BITS = 40 * EQ_TAPS
 ) (
   input  logic                   clk,
