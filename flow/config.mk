@@ -57,7 +57,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 
 # Placement
 export PLACE_DENSITY ?= 0.62
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export MIN_ROUTING_LAYER = M2

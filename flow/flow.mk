@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
-.PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan flow_clean
+.PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck cases flow_clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -60,7 +60,24 @@ ci: floorplan
 		CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_ENDPOINTS=0 RUN_LOG_NAME_STEM=ci_shift run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
 		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan run
+	$(MAKE) --no-print-directory scan_sim SCAN_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
 	signoff run signoff/scrx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+
+# Shift a pattern through every scan chain of a stage's netlist
+SCAN_DB ?= $(abspath $(FLOW_RESULTS))/3_place.odb
+scan_sim:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_DB=$(SCAN_DB) \
+		NETLIST_FILE=$(abspath $(FLOW_BUILD))/scan_netlist.v RUN_LOG_NAME_STEM=scan_netlist run
+	python3 tests/scan/run_shift.py --netlist $(FLOW_BUILD)/scan_netlist.v \
+		--chains $(FLOW_BUILD)/reports/asap7/scrx/base/scan_chains.rpt --build $(FLOW_BUILD)/scan_sim
+
+# Four-state simulation of the RTL after reset
+xcheck:
+	python3 tests/xcheck/run_xcheck.py --build build/xcheck
+
+# Bench cases from the reference model
+cases:
+	python3 model/gen_cases.py
 
 check_floorplan:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \

@@ -487,30 +487,42 @@ def run_saturation(capture):
 def run_hop_timing(capture):
     case = Case("hop_timing", 5320, capture([1, 2, 3, 5, 6, 7], 20), 110)
     case.covers = ["Decision cut: channel 0's packet ends at t = 1008 = 512*2-16 and is applied at boundary 2, "
-                   "channel 1's ends at t = 1524 = 512*3-12 and waits for boundary 4",
-                   "Replacement: channel 2's packet for slot 4 is replaced by one for slot 6 with H=64 (applied at "
-                   "boundary 1, count equal to the boundary's); channel 3's packet for slot 0 (t = 1500) is due at "
-                   "boundary 3 and is applied there, although a packet for slot 7 ends at t = 1521 = 512*3-15, "
-                   "between the cut and channel 3's decision; the newer one is applied at boundary 4",
+                   "channel 1's ends at t = 1527 = 512*3-9 and waits for boundary 4",
+                   "Replacement at the cut: in every channel a pending hop is replaced by a packet for another slot "
+                   "that ends exactly at t = 512B-16 (channel 2 at boundary 1, channel 0 at 2, channel 3 at 3, "
+                   "channel 1 at 4), and the newer slot is applied",
+                   "Replacement after the cut: channel 3's hop to slot 0 is due at boundary 3 and is applied there, "
+                   "although a packet for slot 7 ends at t = 1524 = 512*3-12, between the cut and channel 3's "
+                   "decision; the newer one is applied at boundary 4. Likewise channel 2's hop to slot 0 is "
+                   "applied at boundary 5 although a packet for slot 4 ends at t = 2545 = 512*5-15, and slot 4 "
+                   "follows at boundary 6",
+                   "Hop count equal to the boundary's: channel 2's hop with H=64 is applied at boundary 1",
                    "Hop count in the future: channel 0 to slot 3 with H=330, sent at t = 1800, waits for "
                    "boundary 6 (first boundary with 64B >= 330)",
                    "Hop count in the past: channel 1 to slot 5 with H=5, sent at t = 2100, applied at boundary 5"]
     case.reset(0, 10)
     case.hop(100, 2, 4, 4)
-    case.hop(300, 2, 6, 4, count=64)
+    case.hop(496, 2, 6, 4, count=64)
+    case.hop(700, 0, 4, 3)
     case.hop(1008, 0, 1, 3)
-    case.hop(1500, 3, 0, 3)
-    case.hop(1521, 3, 7, 3)
-    case.hop(1524, 1, 2, 4)
+    case.hop(1400, 3, 4, 3)
+    case.hop(1520, 3, 0, 3)
+    case.hop(1524, 3, 7, 3)
+    case.hop(1527, 1, 4, 4)
     case.hop(1800, 0, 3, 3, count=330)
+    case.hop(2032, 1, 2, 4)
     case.hop(2100, 1, 5, 4, count=5)
+    case.hop(2300, 2, 0, 4)
+    case.hop(2545, 2, 4, 4)
     case.expect(0, 1, 2, "applied, slot 6 mu 4")
     case.expect(0, 2, 0, "applied, slot 1 mu 3")
     case.expect(0, 3, 3, "applied, slot 0 mu 3")
     case.expect(0, 4, 1, "applied, slot 2 mu 4")
     case.expect(0, 4, 3, "applied, slot 7 mu 3")
     case.expect(0, 5, 1, "applied, slot 5 mu 4")
+    case.expect(0, 5, 2, "applied, slot 0 mu 4")
     case.expect(0, 6, 0, "applied, slot 3 mu 3")
+    case.expect(0, 6, 2, "applied, slot 4 mu 4")
     return case
 
 

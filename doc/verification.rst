@@ -1,0 +1,87 @@
+Verification
+============
+
+The RTL is checked against a bit-exact reference model, and the checks that the sign-off command does not make are
+short scripts of the project's own. This page says what each one covers and what it leaves out.
+
+Reference model and bench cases
+-------------------------------
+
+``model/scrx_model.py`` follows :doc:`specification` stage by stage, with the same rounding and saturation, and
+predicts every output bit of every cycle, ``cfg_tready`` included. ``model/gen_cases.py`` writes the stimulus and the
+expected outputs of each bench run into ``tests/cases/NAME/``, with an ``info.txt`` that lists the run's packets, hop
+decisions and bursts. The cases are generated files: change the generator and run ``make cases``, never edit them.
+CI regenerates them and fails if they differ from the committed ones. ``model/test_model.py`` checks the model's own
+stages (rounding, sine table, half-band response, identity taps, a malformed packet).
+
+The model runs each lane without clock gating on one global timeline. It can, because an activation always starts
+with a fill burst whose data is 0, and the first real symbol after it uses only samples from after the activation.
+
+Testbench
+---------
+
+``tb/scrx_tb.sv`` drives each case cycle by cycle and compares every output with the expectation. It also checks, on
+its own reading of the specification, that outputs are 0 outside beats, that bursts have 32 beats with ``out_tlast``
+on the last and constant tags, that beats fall only in the 32 to 159 cycles after a boundary, that fill data is 0,
+that ``cfg_tready`` follows the reset rules, and it measures the burst interval. The tap and burst macro wrappers
+assert in every run that no write meets a read of the same word.
+
+================  =====================================================================================
+Run               What it covers
+================  =====================================================================================
+workload          Four active channels with sustained capture; prints ``FIGURE burst_interval_cycles``
+hop_midtraffic    Hops in traffic with an update in flight at the boundary, return to the old slot (R2),
+                  and a slot taken over from another channel's converged taps (R6)
+hop_handover      Two hops to one slot, a hop to a held slot, an idle request with a held slot in its
+                  slot field, and a slot handed between channels with a write in flight (R1, R12, R13)
+idle_active       Active to idle and back, tags and burst counts, a bank left idle then taken over, and
+                  one channel running alone (R5, R7, R8)
+reset_idle        Reset with every channel idle and a tap write in flight, and reset in traffic (R3)
+reset_packet      Reset in mid-packet with a word taken on the reset edge, and a packet in the first
+                  cycle after reset (R9)
+malformed         Wrong type, early and missing ``cfg_tlast``, and gaps inside a good packet
+capture_gaps      ``cap_tvalid`` low in about 30% of cycles
+saturation        Full-scale capture through every saturating stage, step sizes 0 and 15, a retune
+hop_timing        Packets at the decision cut, replacements before and after it, hop counts ahead and behind
+================  =====================================================================================
+
+Coverage and mutants
+--------------------
+
+``signoff run signoff/scrx.toml --only coverage,mutants`` reached 100% of lines (493) and branches (177) at commit
+``0a8392a``, and caught 29 of 30 mutants over all modules and 16 of 20 in
+control logic. Survivors got better tests: the decided slot register's load (``hop_timing`` now ends a replacement
+packet between the cut and channel 2's decision, which that mutant fails) and, in an earlier draw, the equalizer's
+clock enable (``idle_active`` now runs channel 2 alone). Four survivors remain, and no test at the ports can catch them:
+
+* The load enable of the error registers in equalizer groups 0 and 3, held at 1. The registers then also take the
+  errors of rows that make no update, and those products are never written.
+* The enable of one stage of the equalizer's update flag, held at 1. It only differs while the reset is asserted, when
+  the stage before it is 0 anyway.
+* Lane 1's clock gate fed with the inverted clock. In a zero-delay simulation the lane's registers then move half a
+  cycle early and still pass the same values on. Only timing analysis sees this.
+
+Four-state simulation
+---------------------
+
+``make xcheck`` (``tests/xcheck/``) simulates the RTL in Icarus with every register unknown at start, applies reset
+with all channels idle, and plays the ``reset_idle`` case. It fails if any control output (``cfg_tready``, the
+``out_*`` tags and ``out_tvalid``, ``scan_out``) is unknown or floating in any cycle after reset, and it also reports
+unknown ``out_tdata``. Icarus cannot read one indexed part-select of the RTL, so the script lets Yosys elaborate the
+RTL first and simulates that output.
+
+Scan
+----
+
+``flow/scan_stitch.tcl`` orders the scan flops by placement into 16 chains whose lengths differ by at most one and
+writes a chain report. ``make scan_sim`` writes the netlist of a stage's database and shifts a pattern through every
+chain in Icarus, checking each chain's length and polarity against the report. ASAP7 scan flops give only QN, so a
+chain with an odd number of flops inverts.
+
+What is not covered
+-------------------
+
+* Gate-level simulation, equivalence and the other checks of a whole sign-off run have not been run yet, because no
+  routed database exists at this commit.
+* The scan shift has been simulated on a placed netlist only, not on a routed one.
+* ATPG coverage of the chains is not measured.

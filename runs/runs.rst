@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow, in ``build/`` under the run's name, with the commit of its RTL and scripts. Timing is
+at SS (setup) and FF (hold) in the ``func`` mode, from the flow's own reports. A dash means the stage was not reached.
+
+======  =======  =================  ================  ===========  ========  ========  =====  ===================
+Run     Commit   Stage reached      WNS / TNS (ps)    Hold (ps)    Overflow  DRC       Cells  Area (um2)
+======  =======  =================  ================  ===========  ========  ========  =====  ===================
+r01     a47b123  floorplan (fails)  -                 -            -         -         167.8k 22,218 (synthesis)
+r02 E2  a47b123  synthesis          -                 -            -         -         125.6k 16,300 (synthesis)
+r02 E3  a47b123  synthesis          -                 -            -         -         121.0k 16,300 (synthesis)
+r02 E4  a47b123  synthesis          -                 -            -         -         115.2k 15,600 (synthesis)
+t1      0a8392a  placement          -151.3 / -22,586  -19.5        3.43%     -         101.4k 14,235 (53%)
+======  =======  =================  ================  ===========  ========  ========  =====  ===================
+
+Records of the runs that decided something:
+
+* ``r01_first_synthesis.rst``: the full RTL is three times the planned size.
+* ``r02_synthesis_mapping.rst``: how much of that is the mapping.
+* ``r03_sharing_and_taps.rst``: half-band sharing, equalizer trim, and ``EQ_TAPS`` set to 3.
+* ``r04_t1_placement.rst``: the first placement at 1.0 GHz, and the ripple carry chains that the adder map gives.
