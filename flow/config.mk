@@ -13,7 +13,8 @@ ifeq ($(origin VERILOG_FILES),undefined)
   VERILOG_FILES := $(addprefix $(ROOT_DIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ROOT_DIR)/design.json"))["files"]))'))
 endif
 export VERILOG_FILES
-export SDC_FILE      ?= $(ROOT_DIR)/constraints/func.sdc
+export SDC_FILE      ?= $(ROOT_DIR)/constraints/flow.sdc
+export SCRX_FUNC_SDC  = $(ROOT_DIR)/constraints/func.sdc
 export EQ_TAPS       ?= 3
 export VERILOG_TOP_PARAMS = EQ_TAPS $(EQ_TAPS)
 
@@ -26,8 +27,9 @@ export GDS_ALLOW_EMPTY = fake.*
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-# Full adders map to FAx1 through the platform's adder map, and carry chains stay Kogge-Stone
+# Keep carry chains Kogge-Stone: the platform's adder map turns them into FAx1 ripple chains (runs/r04)
 export SYNTH_ARGS              =
+export ADDER_MAP_FILE          =
 export ABC_CLOCK_PERIOD_IN_PS  = 1000
 export ASAP7_USE_VT            = LVT SLVT
 export CORNER                  = WC
@@ -39,8 +41,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Floorplan outline
-export CORE_WIDTH   ?= 165.024
-export CORE_HEIGHT  ?= 117.99
+export CORE_WIDTH   ?= 205.038
+export CORE_HEIGHT  ?= 146.61
 export DIE_MARGIN   ?= 2.16
 export KEEPOUT_SIZE ?= 30
 export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(DIE_MARGIN)" | bc)
@@ -66,8 +68,8 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS ?= 1
 
 # Register file columns, from the west edge of the core (um)
-export TAP_WEST_X  ?= 72
-export TAP_EAST_X  ?= 128
+export TAP_WEST_X  ?= 89
+export TAP_EAST_X  ?= 158
 export TAP_ROW_GAP ?= 14
 
 # Utilization band for the floorplan check (%)

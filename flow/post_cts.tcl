@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SCRX_SDC)
 
 estimate_parasitics -placement
+repair_design
 repair_timing_helper -setup -hold
 detailed_placement
 global_connect
