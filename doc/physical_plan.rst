@@ -21,6 +21,11 @@ The core is about 165 x 118 um (1.4:1, plan), and the die adds a margin of 2.16 
 below start at the south-west corner of the core. The outline is resized once from the first placed and repaired run
 and fixed at RTL freeze.
 
+The first full RTL did not fit that outline (167,816 cells, run r01). After the half-band sharing and with
+``EQ_TAPS`` at 3, the trial outline is 205.04 x 146.61 um with the tap columns at x = 89 and 158 um, which placed at
+58.5% by the definition below (run t2). The regions keep their order and scale with the outline. The outline is not
+fixed yet, because no routed run exists.
+
 =================  ==============================  ===================================================================
 Region             Place (plan)                    Content
 =================  ==============================  ===================================================================

@@ -19,7 +19,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
-.PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck cases flow_clean
+.PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
+	skew_report cases flow_clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -74,6 +75,26 @@ scan_sim:
 # Four-state simulation of the RTL after reset
 xcheck:
 	python3 tests/xcheck/run_xcheck.py --build build/xcheck
+
+# Cycles from an LMS error to its tap write, on the workload run
+latency:
+	python3 tests/latency/run_latency.py --build build/latency
+
+# Vt shares of a database's standard cells, with limits in percent
+VT_DB       ?= $(or $(DB),$(abspath $(FLOW_RESULTS))/3_place.odb)
+VT_MAX_SLVT ?= 25
+VT_MIN_RVT  ?=
+vt_report:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_vt.tcl VT_DB=$(abspath $(VT_DB)) VT_MAX_SLVT=$(VT_MAX_SLVT) \
+		VT_MIN_RVT=$(VT_MIN_RVT) RUN_LOG_NAME_STEM=vt_report run
+
+# Clock latency and skew of the tree at both corners, with limits in ps
+SKEW_DB           ?= $(or $(DB),$(abspath $(FLOW_RESULTS))/4_cts.odb)
+SKEW_MAX          ?= 30
+MACRO_ADVANCE_MIN ?= 40
+skew_report:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_skew.tcl SKEW_DB=$(abspath $(SKEW_DB)) SKEW_MAX=$(SKEW_MAX) \
+		MACRO_ADVANCE_MIN=$(MACRO_ADVANCE_MIN) RUN_LOG_NAME_STEM=skew_report run
 
 # Bench cases from the reference model
 cases:

@@ -1,0 +1,155 @@
+# Clock latency and skew
+
+set db_file $::env(SKEW_DB)
+if {![file exists $db_file]} {
+    puts "FAIL: no database $db_file"
+    exit 1
+}
+
+# Load the tree with both corners
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $db_file
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+puts "Measuring the clock tree of $db_file"
+
+# Time the clock as built
+set ::clock_tree_built 1
+read_sdc $::env(SCRX_FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Drop the OCV derate of the constraints, so that the latencies are nominal and early equals late
+foreach side {-early -late} {
+    set_timing_derate $side 1.0 -cell_delay
+    set_timing_derate $side 1.0 -net_delay
+}
+
+# Find the arrivals
+sta::worst_slack -max
+
+# Collect the clock pins of macros, then of flops
+set macro_pins {}
+set macro_names {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin is_clock]} {
+                lappend macro_pins $pin
+                dict set macro_names [get_full_name $pin] 1
+            }
+        }
+    }
+}
+set flop_pins {}
+set flop_cells {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![dict exists $macro_names [get_full_name $pin]]} {
+        lappend flop_pins $pin
+        dict incr flop_cells [get_property [get_cells -of_objects $pin] ref_name]
+    }
+}
+dict for {cell count} $flop_cells {
+    puts [format "  %-24s %6d" $cell $count]
+}
+puts "[llength $flop_pins] flop clock pins, [llength $macro_pins] macro clock pins"
+if {![llength $flop_pins] || ![llength $macro_pins]} {
+    puts "FAIL: no flop or no macro clock pins found"
+    exit 1
+}
+
+# Latency of the rising clock at a pin for each corner, in ps
+proc pin_latency {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set latency {}
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> corner]} {
+            set time [expr {[$path arrival] * 1e12}]
+            if {![dict exists $latency $corner] || $time > [dict get $latency $corner]} {
+                dict set latency $corner $time
+            }
+        }
+    }
+    $paths finish
+    return $latency
+}
+
+# Gather the latencies by corner
+set corners {slow SS fast FF}
+set missing 0
+foreach group {flop macro} {
+    foreach pin [set ${group}_pins] {
+        set latency [pin_latency $pin]
+        foreach {corner label} $corners {
+            if {![dict exists $latency $corner]} {
+                incr missing
+                if {$missing <= 10} {
+                    puts "No propagated clk at [get_full_name $pin] in corner $corner"
+                }
+                continue
+            }
+            lappend values($group,$label) [dict get $latency $corner]
+            lappend named($group,$label) [list [dict get $latency $corner] [get_full_name $pin]]
+        }
+    }
+}
+if {$missing} {
+    puts "FAIL: $missing pin and corner pairs have no propagated clock"
+    exit 1
+}
+
+# Report the spread of each group
+foreach {corner label} $corners {
+    foreach group {flop macro} {
+        set list $values($group,$label)
+        set low($group,$label) [tcl::mathfunc::min {*}$list]
+        set high($group,$label) [tcl::mathfunc::max {*}$list]
+        set mean($group,$label) [expr {[tcl::mathop::+ {*}$list] / [llength $list]}]
+        puts [format "%s %-5s latency min %6.1f mean %6.1f max %6.1f ps over %d pins" $label $group \
+            $low($group,$label) $mean($group,$label) $high($group,$label) [llength $list]]
+    }
+    set sorted [lsort -real -index 0 $named(flop,$label)]
+    foreach entry [lrange $sorted 0 2] {
+        puts [format "%s early flop %6.1f ps %s" $label {*}$entry]
+    }
+    foreach entry [lrange $sorted end-2 end] {
+        puts [format "%s late flop  %6.1f ps %s" $label {*}$entry]
+    }
+    set skew($label) [expr {$high(flop,$label) - $low(flop,$label)}]
+    set advance($label) [expr {$mean(flop,$label) - $high(macro,$label)}]
+    puts [format "%s flop skew %.1f ps, latest macro clock pin %.1f ps ahead of the flop mean" $label \
+        $skew($label) $advance($label)]
+}
+
+# Show each macro clock pin
+puts "Macro clock pins, latency at SS and FF (ps)"
+foreach ss [lsort -index 1 $named(macro,SS)] ff [lsort -index 1 $named(macro,FF)] {
+    puts [format "  %-28s %6.1f %6.1f" [lindex $ss 1] [lindex $ss 0] [lindex $ff 0]]
+}
+
+puts [format "FIGURE register_skew_ss_ps %.1f" $skew(SS)]
+puts [format "FIGURE register_skew_ff_ps %.1f" $skew(FF)]
+puts [format "FIGURE insertion_ss_ps %.1f" $high(flop,SS)]
+puts [format "FIGURE macro_advance_ff_ps %.1f" $advance(FF)]
+
+# Hold the tree to its targets
+set skew_max [expr {[info exists ::env(SKEW_MAX)] ? $::env(SKEW_MAX) : 30}]
+set advance_min [expr {[info exists ::env(MACRO_ADVANCE_MIN)] ? $::env(MACRO_ADVANCE_MIN) : 40}]
+set failures 0
+if {$skew(SS) > $skew_max} {
+    puts [format "FAIL: register skew at SS is %.1f ps, over the limit of %s ps" $skew(SS) $skew_max]
+    incr failures
+}
+if {$advance(FF) < $advance_min} {
+    puts [format "FAIL: macro clock pins lead the flop mean at FF by %.1f ps, under the %s ps needed" \
+        $advance(FF) $advance_min]
+    incr failures
+}
+if {$failures} {
+    exit 1
+}
+puts "PASS: clock tree within its targets"
