@@ -23,6 +23,12 @@ proc overlaps {box x0 y0 x1 y1} {
 }
 puts "Checking [file tail $::env(CHECK_DB)] against the floorplan"
 
+# Legalize a global placement in memory first, since global placement may leave cells over a placement blockage
+if {[info exists ::env(CHECK_LEGALIZE)] && $::env(CHECK_LEGALIZE) == 1} {
+    detailed_placement
+    note "legalized in memory before the checks; the database is not written"
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set keepout_size [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]

@@ -60,7 +60,7 @@ ci: floorplan
 		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb \
 		CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_ENDPOINTS=0 RUN_LOG_NAME_STEM=ci_shift run
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
-		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb RUN_LOG_NAME_STEM=check_floorplan run
+		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb CHECK_LEGALIZE=1 RUN_LOG_NAME_STEM=check_floorplan run
 	$(MAKE) --no-print-directory scan_sim SCAN_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
 	signoff run signoff/scrx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
