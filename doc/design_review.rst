@@ -46,7 +46,7 @@ run that has not been made yet.
      - The first outline is about 165 x 118 um. Utilization is counted on the routed design, and the outline is
        resized from a placed and repaired run with scan and the tree, then fixed at RTL freeze.
      - Floorplan check in CI (``flow/check_floorplan.tcl``), and the routed utilization of the first full pass in
-       ``runs/`` (planned)
+       ``runs/`` (planned; placed utilization 58.5% in ``runs/r05_t2_placement.rst``)
    * - R5
      - Bursts are read out after the boundary, but their tags came from the live channel state. A valid slot 5 burst
        read after a hop left with slot 1 and the fill flag. A newly active channel could send a stale buffer, and the
@@ -86,13 +86,14 @@ run that has not been made yet.
      - Medium
      - The advance is set at FF, at least 40 ps there. Hold buffers stay budgeted in the pin channels, and hold is
        judged at FF.
-     - Sign-off hold at FF in both modes and the skew report (planned)
+     - Sign-off hold at FF in both modes (planned) and ``flow/report_skew.tcl``, which fails on run t2 (macros lead
+       the flops by -2.5 ps at FF)
    * - R11
      - The 50 ps freeze gate was read with ideal clocks, without 30 ps of skew and the clock-path derate. A path that
        passed the gate could fail by about 105 ps after the tree.
      - Low
      - 30 ps of extra setup uncertainty is applied until the tree is built.
-     - Placement-stage timing report in the trial netlist's run record in ``runs/`` (planned)
+     - Placement-stage timing report in ``runs/r05_t2_placement.rst`` (WNS -46.7 ps with the extra 30 ps)
    * - R12
      - An idle request names a slot in a field that it does not use. When that slot is held by another channel, the
        idle hop is discarded as a collision, and the channel stays active on its slot.

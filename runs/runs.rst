@@ -13,6 +13,7 @@ r02 E3  a47b123  synthesis          -                 -            -         -  
 r02 E4  a47b123  synthesis          -                 -            -         -         115.2k 15,600 (synthesis)
 t1      0a8392a  placement          -151.3 / -22,586  -19.5        3.43%     -         101.4k 14,235 (53%)
 t2      0a8392a  placement          -46.7 / -951      -19.6        3.22%     -         116.0k 17,068 (58.5%)
+t2      0a8392a  global route       +0.032 / 0        +10.0        0         -         -      -
 ======  =======  =================  ================  ===========  ========  ========  =====  ===================
 
 Records of the runs that decided something:
@@ -22,3 +23,4 @@ Records of the runs that decided something:
 * ``r03_sharing_and_taps.rst``: half-band sharing, equalizer trim, and ``EQ_TAPS`` set to 3.
 * ``r04_t1_placement.rst``: the first placement at 1.0 GHz, and the ripple carry chains that the adder map gives.
 * ``r05_t2_placement.rst``: Kogge-Stone carries bring placed timing within 50 ps of the period.
+* ``r06_t2_tree_and_global_route.rst``: timing met after the tree and global route, and a tree that misses the skew plan.

@@ -13,13 +13,12 @@ with their pins facing each other, and the two burst macros at the east edge.
 ## Targets and results
 
 The design is **not signed off**: no routed database has been through `signoff run` yet. Figures come from the runs
-named in the table (see `runs/runs.rst`), made on the RTL of commit `0a8392a` with the flow settings of the commit
-that brings this README. The bench figures come from `signoff run --only design,bench,coverage,mutants` on that RTL.
+named in the table (see `runs/runs.rst`), made on the RTL of commit `0a8392a` with the flow of commit `8a1e2cd`. The bench figures come from `signoff run --only design,bench,coverage,mutants` on that RTL.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | WNS -46.7 ps after placement, before the tree, with 30 ps extra uncertainty | t2 | placement gate (-50 ps) met; routed timing open |
-| Hold at SS and FF | slack >= 0 | -19.6 ps at FF before the tree and hold repair | t2 | open |
+| Clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | WNS -46.7 ps after placement (30 ps extra uncertainty); +0.032 ps after the tree and global route | t2 | placement gate (-50 ps) met; met in the flow after global route; sign-off open |
+| Hold at SS and FF | slack >= 0 | +10.0 ps after global route (flow's repair margin 10 ps) | t2 | met in the flow; sign-off open |
 | Placed cells | about 52,000 | 115,953 at `EQ_TAPS` 3 | t2 | missed, in `signoff/pending` |
 | Macros | six at full size | four 64x64 and two 128x64 | t2 | met |
 | Modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 771 or 772 flops, shift simulated on the placed netlist | t2 | chains met; shift timing open |
@@ -29,7 +28,8 @@ that brings this README. The bench figures come from `signoff run --only design,
 | Static IR drop | 2% per rail, 3 mW per macro | not measured | - | open |
 | SLVT share | at most 25% | 0.1% after placement | t2 | met so far |
 | RVT share after the ECO | at least 35% | not run | - | open |
-| Tap update | error to written-back tap within 12 cycles | 6 cycles in the RTL (error at read + 9, write at read + 15) | RTL | met by design; no measuring script yet |
+| Tap update | error to written-back tap within 12 cycles | 6 cycles over 1,190 updates (`make latency`) | bench `workload` | met |
+| Register skew | within 30 ps at SS; macros' clocks at least 40 ps early at FF | 112.9 ps at SS; macros 2.5 ps late at FF (`make skew_report`) | t2 | missed, in `signoff/pending` |
 | Burst interval | a burst per active subcarrier every 512 cycles | 512 cycles | bench `workload` | met |
 | Bench | bit-exact against the model | 10 of 10 runs pass; 100% lines and branches; mutants 29 of 30 and 16 of 20 | signoff | met |
 
@@ -37,9 +37,10 @@ that brings this README. The bench figures come from `signoff run --only design,
 
 Closed: the specification, the reference model and bench cases, the full RTL and its self-checking testbench, the
 constraints for both modes, the flow through placement with its floorplan, power grid, scan swap and stitch, the
-floorplan check and the CI run through global placement. Placed timing at SS is within 50 ps of the period.
+floorplan check and the CI run through global placement. Placed timing at SS is within 50 ps of the period, and the
+flow meets setup and hold after the tree and global route with no overflow.
 
-Open: the clock tree, routing, GDS and a whole sign-off run; the outline fixed from a routed run and RTL freeze; the
+Open: a tree that meets the skew plan, detailed routing, GDS and a whole sign-off run; the outline fixed from a routed run and RTL freeze; the
 cell count against the 52,000 target; the Vt recovery ECO and the hand-off views. Every known miss is listed in
 `signoff/pending`, and `doc/verification.rst` lists what the checks leave out.
 
@@ -50,7 +51,8 @@ cell count against the 52,000 target; the Vt recovery ECO and the hand-off views
 | `bash .ci/run` | The test command: model checks, bench cases up to date, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its constraint and floorplan checks, and `signoff run --early` on the placed database |
 | `make cases` | Writes the bench cases from the reference model (`model/gen_cases.py`) |
 | `make synth`, `make floorplan`, `make place` | The flow stages into `build/flow` |
-| `make cts`, `make route`, `make gds` | The later stages (not yet run on this design) |
+| `make cts`, `make route`, `make gds` | The later stages |
+| `make latency`, `make vt_report`, `make skew_report`, `make scan_sim`, `make xcheck` | The project's own measurements of targets that sign-off does not measure |
 | `make check_floorplan CHECK_DB=...` | Holds a placed or routed database to the floorplan targets |
 
 The documents are in `doc/`: the [specification](doc/specification.rst), the [interface](doc/interface.rst),
