@@ -20,7 +20,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
-	skew_report cases flow_clean
+	skew_report vt_trial cases flow_clean
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -95,6 +95,14 @@ MACRO_ADVANCE_MIN ?= 40
 skew_report:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_skew.tcl SKEW_DB=$(abspath $(SKEW_DB)) SKEW_MAX=$(SKEW_MAX) \
 		MACRO_ADVANCE_MIN=$(MACRO_ADVANCE_MIN) RUN_LOG_NAME_STEM=skew_report run
+
+# Move cells with setup slack at SS to RVT on a copy of a closed database
+VT_OUTPUT     ?= build/vt_trial/scrx_vt.odb
+VT_TARGET_RVT ?= 35
+vt_trial:
+	$(ORFS) ASAP7_USE_VT="LVT SLVT RVT" RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl VT_DB=$(abspath $(VT_DB)) \
+		VT_OUTPUT=$(abspath $(VT_OUTPUT)) VT_TARGET_RVT=$(VT_TARGET_RVT) VT_MAX_SLVT=$(VT_MAX_SLVT) \
+		RUN_LOG_NAME_STEM=vt_recovery run
 
 # Bench cases from the reference model
 cases:

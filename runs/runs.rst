@@ -24,3 +24,4 @@ Records of the runs that decided something:
 * ``r04_t1_placement.rst``: the first placement at 1.0 GHz, and the ripple carry chains that the adder map gives.
 * ``r05_t2_placement.rst``: Kogge-Stone carries bring placed timing within 50 ps of the period.
 * ``r06_t2_tree_and_global_route.rst``: timing met after the tree and global route, and a tree that misses the skew plan.
+* ``r07_vt_trial.rst``: a first Vt recovery trial, which failed on its own timing after a swap.
