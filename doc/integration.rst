@@ -182,9 +182,9 @@ state.
 Hand-off views
 --------------
 
-Every view is built from a clean checkout by ``make handoff``, which runs the flow and the Vt recovery ECO first when
-their results are missing. The views come from the ECO database and are written under ``build/``. None of them is
-kept in the repository.
+The hand-off views are not built yet, because no routed database has passed through the Vt recovery ECO. They will
+come from the ECO database, be written under ``build/`` by a ``make`` target from a clean checkout, and never be kept
+in the repository. The set is:
 
 =========  ================================================================
 View       Content
