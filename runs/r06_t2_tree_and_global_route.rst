@@ -29,3 +29,10 @@ mean at FF where the plan wants them 40 ps ahead. The tree builder balanced the 
 and the capture port registers (on the ungated root) are the latest flops. The macros hang on the macro tree rather
 than ahead of their flops. Both stay open in ``signoff/pending`` for the next tree: macros' clock pins moved onto the
 register tree after the tree is built, and the gated branches balanced against the root.
+
+Detailed routing started from this global route with six threads. Its first iteration took 48 minutes and 31 GB and
+ended with 31,136 violations, a usual count for a first pass, and the second iteration was under way when these
+records were written. No routed database, GDS or sign-off run exists yet::
+
+   [INFO DRT-0267] cpu time = 04:37:39, elapsed time = 00:48:18, memory = 30974.99 (MB), peak = 31832.16 (MB)
+   [INFO DRT-0199]   Number of violations = 31136.

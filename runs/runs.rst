@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow, in ``build/`` under the run's name, with the commit of its RTL and scripts. Timing is
-at SS (setup) and FF (hold) in the ``func`` mode, from the flow's own reports. A dash means the stage was not reached.
+at SS (setup) and FF (hold) in the ``func`` mode, from the flow's own reports. A dash means the stage was not reached or the figure was not
+measured. The DRC column of t2 is the router's own count after its first of up to 64 iterations; that run was still
+routing when these records were written.
 
 ======  =======  =================  ================  ===========  ========  ========  =====  ===================
 Run     Commit   Stage reached      WNS / TNS (ps)    Hold (ps)    Overflow  DRC       Cells  Area (um2)
@@ -14,6 +16,7 @@ r02 E4  a47b123  synthesis          -                 -            -         -  
 t1      0a8392a  placement          -151.3 / -22,586  -19.5        3.43%     -         101.4k 14,235 (53%)
 t2      0a8392a  placement          -46.7 / -951      -19.6        3.22%     -         116.0k 17,068 (58.5%)
 t2      0a8392a  global route       +0.032 / 0        +10.0        0         -         -      -
+t2      0a8392a  detailed route     -                 -            -         31,136    -      -
 ======  =======  =================  ================  ===========  ========  ========  =====  ===================
 
 Records of the runs that decided something:

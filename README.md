@@ -24,7 +24,7 @@ named in the table (see `runs/runs.rst`), made on the RTL of commit `0a8392a` wi
 | Modes | `func`, and `shift` at 100 MHz on 16 balanced chains | 16 chains of 771 or 772 flops, shift simulated on the placed netlist | t2 | chains met; shift timing open |
 | Outline | rectangle about 1.4:1 at 54% | 205.04 x 146.61 um (1.40:1), 58.5% after placement | t2 | open, in `signoff/pending` |
 | Keep-out | 30 x 30 um south-west, no M1 to M7 | no cell and no M1 to M7 shape inside | t2 | met after placement |
-| Signal layers | M1 to M7, M8/M9 power | routing limited to M2 to M7 | t2 | not routed yet |
+| Signal layers | M1 to M7, M8/M9 power | global route on M2 to M7; detailed routing unfinished (31,136 violations after its first iteration) | t2 | open |
 | Static IR drop | 2% per rail, 3 mW per macro | not measured | - | open |
 | SLVT share | at most 25% | 0.1% after placement | t2 | met so far |
 | RVT share after the ECO | at least 35% | not run | - | open |
