@@ -19,7 +19,23 @@ puts "Measuring the clock tree of $db_file"
 set ::clock_tree_built 1
 read_sdc $::env(SCRX_FUNC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Extract a detail-routed database, and estimate from placement otherwise
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    puts "Extracting parasitics from the routed wires"
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+    puts "Estimating parasitics from placement"
+    estimate_parasitics -placement
+}
 
 # Drop the OCV derate of the constraints, so that the latencies are nominal and early equals late
 foreach side {-early -late} {
@@ -123,6 +139,31 @@ foreach {corner label} $corners {
     set advance($label) [expr {$mean(flop,$label) - $high(macro,$label)}]
     puts [format "%s flop skew %.1f ps, latest macro clock pin %.1f ps ahead of the flop mean" $label \
         $skew($label) $advance($label)]
+}
+
+# Break the flops down by top-level instance, and show the clock gates
+foreach {corner label} $corners {
+    set groups [dict create]
+    foreach entry $named(flop,$label) {
+        lassign $entry time name
+        set parts [split $name "/"]
+        set group [expr {[llength $parts] > 2 ? [lindex $parts 0] : "(top)"}]
+        dict lappend groups $group $time
+    }
+    puts "$label flop latency by instance (ps)"
+    foreach group [lsort [dict keys $groups]] {
+        set list [dict get $groups $group]
+        puts [format "  %-16s %5d pins  min %6.1f mean %6.1f max %6.1f" $group [llength $list] \
+            [tcl::mathfunc::min {*}$list] [expr {[tcl::mathop::+ {*}$list] / [llength $list]}] \
+            [tcl::mathfunc::max {*}$list]]
+    }
+}
+puts "Clock gate outputs, latency at SS and FF (ps)"
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set latency [pin_latency [get_pins [$inst getName]/GCLK]]
+        puts [format "  %-28s %6.1f %6.1f" [$inst getName] [dict get $latency slow] [dict get $latency fast]]
+    }
 }
 
 # Show each macro clock pin
