@@ -79,4 +79,6 @@ export UTILIZATION_MAX ?= 62
 # Clock tree
 export SCRX_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(FLOW_DIR)/macro_clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export MACRO_ADVANCE ?= 55

@@ -5,6 +5,11 @@
 set ::clock_tree_built 1
 read_sdc $::env(SCRX_SDC)
 
+# Hang the register files' clock pins back on the tree
+if {[info exists ::macro_clock_pins]} {
+    source [file join [file dirname [info script]] macro_clock.tcl]
+}
+
 estimate_parasitics -placement
 repair_design
 repair_timing_helper -setup -hold
