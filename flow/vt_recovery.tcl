@@ -1,32 +1,57 @@
 # Vt recovery to RVT
 
-set db_file $::env(VT_DB)
-set out_file [file normalize $::env(VT_OUTPUT)]
-if {![file exists $db_file]} {
-    puts "FAIL: no database $db_file"
+proc fail {message} {
+    puts "FAIL: $message"
     exit 1
 }
 
-# Refuse to write next to the input, because that folder belongs to the run that made it.
-if {[file dirname $out_file] eq [file dirname [file normalize $db_file]]} {
-    puts "FAIL: output $out_file lies in the input's own folder"
-    exit 1
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
 }
 
-set target_pct [expr {[info exists ::env(VT_TARGET_RVT)] ? $::env(VT_TARGET_RVT) : 35}]
-set margin [expr {[info exists ::env(VT_MARGIN)] ? $::env(VT_MARGIN) : 20}]
-set batch_size [expr {[info exists ::env(VT_BATCH)] ? $::env(VT_BATCH) : 8000}]
-set max_slvt [expr {[info exists ::env(VT_MAX_SLVT)] ? $::env(VT_MAX_SLVT) : 25}]
+# Check the inputs
+set db_file [file normalize [setting VT_DB ""]]
+set out_file [file normalize [setting VT_OUTPUT ""]]
+if {![file isfile $db_file]} {
+    fail "no database $db_file"
+}
+if {$out_file eq "" || [file dirname $out_file] eq [file dirname $db_file]} {
+    fail "output $out_file must lie outside the input's own folder"
+}
+set target_pct [setting VT_TARGET_RVT 35]
+set max_slvt [setting VT_MAX_SLVT 25]
+foreach {name value} [list VT_TARGET_RVT $target_pct VT_MAX_SLVT $max_slvt] {
+    if {![string is double -strict $value] || $value < 0 || $value > 100} {
+        fail "$name is $value, not a share from 0 to 100%"
+    }
+}
+set margin [setting VT_MARGIN 20]
+set batch_size [setting VT_BATCH 8000]
+set min_batch [setting VT_MIN_BATCH 250]
+set time_limit [setting VT_TIME_LIMIT 1500]
+set parasitics [setting VT_PARASITICS auto]
+if {[lsearch -exact {auto extract global_routing placement} $parasitics] < 0} {
+    fail "VT_PARASITICS is $parasitics, not auto, extract, global_routing or placement"
+}
 set start_time [clock seconds]
 
+proc elapsed {} {
+    return "[expr {[clock seconds] - $::start_time}] s"
+}
+
 # Read the slow, fast and typical corners with all three flavours
-source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(PLATFORM_TCL)
 define_corners slow fast typ
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
+
+# Silence the warnings about the state-independent arcs of the RVT fast-corner XOR, XNOR and half adder cells,
+# which the slow corner lacks. Those cells are kept out of the swap below.
+suppress_message STA 1111
 foreach {corner tag} {slow SS fast FF typ TT} {
-    set files [glob $lib_dir/asap7sc7p5t_*_{L,SL,R}VT_${tag}_nldm_2*.lib*]
-    foreach file [lsort $files] {
+    foreach file [lsort [glob $lib_dir/asap7sc7p5t_*_{L,SL,R}VT_${tag}_nldm_2*.lib*]] {
         if {[string match *_250407.* $file]} {
             continue
         }
@@ -51,121 +76,124 @@ set ::clock_tree_built 1
 read_sdc $::env(SCRX_FUNC_SDC)
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
-if {[grt::have_routes]} {
-    puts "Estimating parasitics from the global routes"
-    estimate_parasitics -global_routing
-} else {
-    puts "No global routes in the database, estimating parasitics from placement"
-    estimate_parasitics -placement
+
+# Choose the parasitics from what the database holds
+if {$parasitics eq "auto"} {
+    set parasitics placement
+    if {[grt::have_routes]} {
+        set parasitics global_routing
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            set parasitics extract
+            break
+        }
+    }
+}
+set spef_file [file rootname $out_file].spef
+set extracted 0
+proc annotate_parasitics {} {
+    upvar #0 parasitics parasitics spef_file spef_file extracted extracted
+    switch $parasitics {
+        extract {
+            if {!$extracted} {
+                define_process_corner -ext_model_index 0 X
+                extract_parasitics -ext_model_file [setting RCX_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules]
+                file mkdir [file dirname $spef_file]
+                write_spef $spef_file
+                set extracted 1
+            }
+            read_spef $spef_file
+        }
+        global_routing {
+            estimate_parasitics -global_routing
+        }
+        placement {
+            estimate_parasitics -placement
+        }
+    }
+}
+puts "Parasitics from $parasitics ([elapsed])"
+annotate_parasitics
+report_parasitic_annotation
+
+proc is_standard {master} {
+    return [expr {[lsearch -exact {CORE CORE_TIEHIGH CORE_TIELOW} [$master getType]] >= 0}]
 }
 
-proc flavour_counts {block} {
-    set counts [dict create SL 0 L 0 R 0]
-    foreach inst [$block getInsts] {
+proc flavour_counts {} {
+    set counts [dict create SL 0 L 0 R 0 other 0]
+    foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        set name [$master getName]
-        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+        if {![is_standard $master]} {
             continue
         }
-        if {[regexp {_ASAP7_75t_(L|SL|R)$} $name -> vt]} {
+        if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt]} {
             dict incr counts $vt
+        } else {
+            dict incr counts other
         }
     }
     return $counts
 }
 
-proc report_state {label block} {
-    set counts [flavour_counts $block]
-    set total [tcl::mathop::+ {*}[dict values $counts]]
+proc share {counts vt} {
+    return [expr {100.0 * [dict get $counts $vt] / [tcl::mathop::+ {*}[dict values $counts]]}]
+}
+
+proc report_state {label} {
+    set counts [flavour_counts]
     foreach {vt name} {SL SLVT L LVT R RVT} {
-        puts [format "%s %-4s %6d cells %6.2f%%" $label $name [dict get $counts $vt] \
-            [expr {100.0 * [dict get $counts $vt] / $total}]]
+        puts [format "%s %-4s %6d cells %6.2f%%" $label $name [dict get $counts $vt] [share $counts $vt]]
     }
-    foreach corner {slow fast} {
-        puts [format "%s corner %-4s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps" $label $corner \
+    foreach corner {slow fast typ} {
+        puts [format "%s corner %-4s setup WNS %7.2f ps TNS %9.2f ps, hold WNS %7.2f ps TNS %9.2f ps" $label $corner \
             [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-            [sta::worst_slack -min -corner $corner]]
+            [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
     }
     if {[catch {sta::design_power [sta::find_scene typ]} power]} {
         puts "$label leakage at TT not measured: $power"
     } else {
-        puts "$label power at TT (internal switching leakage total, W): [lrange $power 0 3]"
-        puts [format "%s leakage at TT %.4f mW, total %.4f mW" $label [expr {[lindex $power 2] * 1e3}] \
+        puts [format "%s leakage at TT %.4f mW, total power %.2f mW" $label [expr {[lindex $power 2] * 1e3}] \
             [expr {[lindex $power 3] * 1e3}]]
     }
-    return [expr {100.0 * [dict get $counts R] / $total}]
 }
 
 # Report the starting point
-set start_rvt [report_state Before $block]
+puts "Baseline timed after [elapsed]"
+report_state Before
 set setup_floor [expr {min(0.0, [sta::worst_slack -max -corner slow])}]
 set hold_floor_fast [expr {min(0.0, [sta::worst_slack -min -corner fast])}]
 set hold_floor_slow [expr {min(0.0, [sta::worst_slack -min -corner slow])}]
-puts [format "Floors: setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" \
-    $setup_floor $hold_floor_fast $hold_floor_slow]
-
-# Set aside the clock network, traced back from every clock pin of flops, gates and macros
-set clock_insts {}
-set seen_nets {}
-set nets {}
-foreach inst [$block getInsts] {
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
-            lappend nets [$iterm getNet]
-        }
+foreach {check floor} [list "setup at SS" $setup_floor "hold at FF" $hold_floor_fast "hold at SS" $hold_floor_slow] {
+    if {$floor < 0} {
+        puts [format "Rule for %s: the baseline fails by %.2f ps, so a batch may not make it worse" $check $floor]
+    } else {
+        puts "Rule for $check: worst slack must stay at 0 ps or above"
     }
 }
-while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {[dict exists $seen_nets [$net getName]]} {
-        continue
-    }
-    dict set seen_nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} {
-            continue
-        }
-        set driver [$iterm getInst]
-        if {[dict exists $clock_insts [$driver getName]] || [[$driver getMaster] isBlock]} {
-            continue
-        }
-        dict set clock_insts [$driver getName] 1
 
-        # Follow a gate through its clock pin only, and a buffer or inverter through its input
-        set inputs {}
-        foreach input [$driver getITerms] {
-            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-                lappend inputs $input
-            }
-        }
-        set clock_inputs [lmap input $inputs {expr {[[$input getMTerm] getSigType] eq "CLOCK" ? $input : [continue]}}]
-        if {[llength $clock_inputs]} {
-            set inputs $clock_inputs
-        }
-        foreach input $inputs {
-            lappend nets [$input getNet]
-        }
-    }
+# Keep XOR, XNOR and half adder cells in their flavour. A session with all three corners times them at FF with
+# the SS cell's state-dependent arcs only and drops the FF library's own state-independent arc, which is faster
+# for one input edge of XOR and XNOR (XOR2x1 A fall to Y fall 11.4 ps instead of 21.8 ps), so hold at FF read
+# here would be optimistic against the FF library on its own.
+set kept_masters [setting VT_KEEP_MASTERS {XOR2* XNOR2* HAxp5*}]
+
+# Collect LVT and SLVT cells with an RVT twin
+# Leave every cell with a pin on a clock network alone: tree buffers, dummy loads, gates and flops. Their pin
+# capacitance sets the tree's skew, which would then no longer match the tree that was built.
+set clock_nets [dict create]
+foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [$net getId] 1
 }
-puts "[dict size $clock_insts] clock network cells left alone"
-
-# Keep the XOR, XNOR and half adder cells in their flavour, because the RVT fast-corner library arranges their
-# arcs differently from the slow one, and a session with both corners then times them at FF with SS arcs.
-set kept_masters [expr {[info exists ::env(VT_KEEP_MASTERS)] ? $::env(VT_KEEP_MASTERS) : {XOR2* XNOR2* HAxp5*}}]
-
-# Collect LVT and SLVT cells that have an RVT twin
-set candidates {}
+set candidates [dict create]
 set total 0
 set rvt 0
-set fixed_flavour 0
-set flops_left 0
-set move_flops [expr {[info exists ::env(VT_FLOPS)] ? $::env(VT_FLOPS) : 0}]
+set clocked 0
+set kept 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set name [$master getName]
-    if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name] \
-        || ![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} $name -> stem vt]} {
+    if {![is_standard $master] || ![regexp {^(.*_ASAP7_75t_)(L|SL|R)$} [$master getName] -> stem vt]} {
         continue
     }
     incr total
@@ -173,145 +201,152 @@ foreach inst [$block getInsts] {
         incr rvt
         continue
     }
-    if {[dict exists $clock_insts [$inst getName]]} {
+    if {[$inst isDoNotTouch] || [$db findMaster ${stem}R] eq "NULL" || [sta::find_liberty_cell ${stem}R] eq "NULL"} {
         continue
     }
-    set kept 0
-    foreach pattern $kept_masters {
-        if {[string match $pattern $name]} {
-            set kept 1
-        }
-    }
-    if {$kept} {
-        incr fixed_flavour
+    if {[llength [lmap pattern $kept_masters {expr {[string match $pattern [$master getName]] ? 1 : [continue]}}]]} {
+        incr kept
         continue
     }
-    set twin [$db findMaster ${stem}R]
-    if {$twin eq "NULL" || [sta::find_liberty_cell ${stem}R] eq "NULL"} {
-        continue
-    }
-    # Leave flops alone unless asked, because their own setup and hold times change with the flavour.
-    set pins {}
-    set sequential 0
+    set outputs {}
+    set on_clock 0
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            set sequential 1
+        if {[$iterm getNet] eq "NULL" || !([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+            continue
         }
-        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-            lappend pins [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[dict exists $clock_nets [[$iterm getNet] getId]]} {
+            set on_clock 1
+            break
+        }
+        if {[$iterm isOutputSignal]} {
+            lappend outputs [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         }
     }
-    if {$sequential && !$move_flops} {
-        incr flops_left
+    if {$on_clock} {
+        incr clocked
         continue
     }
-    if {[llength $pins]} {
-        dict set candidates [$inst getName] [list $inst $master $twin $pins]
-    }
+    dict set candidates [$inst getName] [list [$master getName] ${stem}R $outputs]
 }
 set goal [expr {int(ceil($target_pct / 100.0 * $total))}]
-puts "$fixed_flavour XOR, XNOR and half adder cells keep their flavour, $flops_left flops left alone"
-puts "[dict size $candidates] cells can move to RVT, $rvt of $total are RVT, $goal needed"
+puts "$clocked cells on the clock network and $kept XOR, XNOR and half adder cells left alone"
+puts "[dict size $candidates] cells can move to RVT, $rvt of $total are RVT, $goal needed ([elapsed])"
 
 proc timing_met {} {
     upvar #0 setup_floor setup_floor hold_floor_fast hold_floor_fast hold_floor_slow hold_floor_slow
+    refresh
     return [expr {[sta::worst_slack -max -corner slow] >= $setup_floor
         && [sta::worst_slack -min -corner fast] >= $hold_floor_fast
         && [sta::worst_slack -min -corner slow] >= $hold_floor_slow}]
 }
 
-proc cell_slack {pins} {
-    set slack 1e9
-    foreach pin $pins {
-        set slack [expr {min($slack, [get_property $pin slack_max])}]
-    }
-    return $slack
+proc timing_line {} {
+    return [format "setup SS %.2f ps, hold FF %.2f ps, hold SS %.2f ps" [sta::worst_slack -max -corner slow] \
+        [sta::worst_slack -min -corner fast] [sta::worst_slack -min -corner slow]]
 }
 
-# Swap in batches by setup slack, highest first
+# Swap masters through STA
+# A swap drops the reduced parasitics of the cell's output net. Extracted nets keep their RC network and are
+# reduced again, but estimated nets have none, and estimating single nets gives other values than the full
+# estimate. Estimated parasitics are therefore made again for the whole design before timing is read.
+set stale 0
+proc swap {names index} {
+    upvar #0 candidates candidates stale stale
+    foreach name $names {
+        set entry [dict get $candidates $name]
+        if {![replace_cell $name [lindex $entry $index]]} {
+            fail "$name cannot take [lindex $entry $index], its ports differ"
+        }
+    }
+    set stale 1
+}
+
+proc refresh {} {
+    upvar #0 stale stale parasitics parasitics
+    if {$stale && $parasitics ne "extract"} {
+        annotate_parasitics
+    }
+    set stale 0
+}
+
+proc try_batch {names depth} {
+    upvar #0 candidates candidates rvt rvt goal goal min_batch min_batch time_limit time_limit
+    set count [llength $names]
+    swap $names 1
+    set indent [string repeat "  " $depth]
+    if {[timing_met]} {
+        foreach name $names {
+            dict unset candidates $name
+        }
+        incr rvt $count
+        puts "$indent  kept $count cells, [timing_line], RVT now $rvt ([elapsed])"
+        return
+    }
+    puts "$indent  $count cells fail, [timing_line], undone"
+    swap $names 0
+    if {$count <= $min_batch} {
+        foreach name $names {
+            dict unset candidates $name
+        }
+        puts "$indent  $count cells left in their flavour"
+        return
+    }
+    set half [expr {$count / 2}]
+    foreach part [list [lrange $names 0 [expr {$half - 1}]] [lrange $names $half end]] {
+        if {$rvt >= $goal || [clock seconds] - $::start_time > $time_limit} {
+            return
+        }
+        try_batch $part [expr {$depth + 1}]
+    }
+}
+
+# Swap in batches by setup slack at SS, highest first, halving a batch that fails
 set round 0
-set tries [dict create]
+set stop_reason "target reached"
 while {$rvt < $goal} {
+    if {[clock seconds] - $start_time > $time_limit} {
+        set stop_reason "time limit of $time_limit s reached"
+        break
+    }
     incr round
+    refresh
     set ranked {}
     dict for {name entry} $candidates {
-        set slack [cell_slack [lindex $entry 3]]
+        set slack 1e30
+        foreach pin [lindex $entry 2] {
+            set slack [expr {min($slack, [get_property $pin slack_max])}]
+        }
         if {$slack > $margin} {
             lappend ranked [list $name $slack]
         }
     }
     if {![llength $ranked]} {
-        puts "Round $round: no cell left with more than $margin ps of setup slack"
+        set stop_reason "no cell left with more than $margin ps of setup slack"
         break
     }
     set ranked [lsort -real -decreasing -index 1 $ranked]
     set count [expr {min($batch_size, $goal - $rvt, [llength $ranked])}]
-    set batch {}
-    foreach item [lrange $ranked 0 [expr {$count - 1}]] {
-        set name [lindex $item 0]
-        lassign [dict get $candidates $name] inst master twin pins
-        $inst swapMaster $twin
-        lappend batch $name
-    }
-    puts [format "Round %d: %d of %d eligible cells moved, slack %.1f to %.1f ps" $round $count \
-        [llength $ranked] [lindex $ranked 0 1] [lindex $ranked [expr {$count - 1}] 1]]
-
-    # Put back moved cells that now sit on failing paths, then the whole batch if timing still fails
-    set kept $batch
-    for {set pass 0} {$pass < 3 && ![timing_met]} {incr pass} {
-        set failing {}
-        set held {}
-        foreach name $kept {
-            lassign [dict get $candidates $name] inst master twin pins
-            if {[cell_slack $pins] < max($setup_floor, 0.0)} {
-                $inst swapMaster $master
-                lappend failing $name
-            } else {
-                lappend held $name
-            }
-        }
-        set kept $held
-        puts [format "  pass %d: %d cells put back, setup %.1f ps, hold FF %.1f ps SS %.1f ps" $pass \
-            [llength $failing] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
-            [sta::worst_slack -min -corner slow]]
-        foreach name $failing {
-            dict incr tries $name
-            if {[dict get $tries $name] >= 2} {
-                dict unset candidates $name
-            }
-        }
-    }
-    if {![timing_met]} {
-        puts "  timing still fails, putting back the whole batch"
-        foreach name $kept {
-            lassign [dict get $candidates $name] inst master twin pins
-            $inst swapMaster $master
-            dict unset candidates $name
-        }
-        set kept {}
-    }
-    foreach name $kept {
-        dict unset candidates $name
-    }
-    incr rvt [llength $kept]
-    puts [format "  %d cells kept, RVT now %.2f%%, %d s so far" [llength $kept] \
-        [expr {100.0 * $rvt / $total}] [expr {[clock seconds] - $start_time}]]
-    if {![llength $kept] && $round > 1} {
-        set margin [expr {$margin * 2}]
-        puts "  nothing kept, margin raised to $margin ps"
-        if {$margin > 400} {
-            break
-        }
-    }
+    set slacks [lmap index [list 0 [expr {$count - 1}]] {
+        expr {[lindex $ranked $index 1] > 1e29 ? "unconstrained" : [format "%.1f ps" [lindex $ranked $index 1]]}
+    }]
+    puts [format "Round %d: %d of %d eligible cells, slack %s to %s (%s)" $round $count [llength $ranked] \
+        {*}$slacks [elapsed]]
+    try_batch [lmap item [lrange $ranked 0 [expr {$count - 1}]] {lindex $item 0}] 0
 }
+puts "Swapping stopped: $stop_reason ([elapsed])"
+refresh
+puts "Timing after the last swap: [timing_line]"
 
-# Report the result
-set end_rvt [report_state After $block]
-set counts [flavour_counts $block]
-set slvt_pct [expr {100.0 * [dict get $counts SL] / [tcl::mathop::+ {*}[dict values $counts]]}]
+# Time the result again from scratch
+annotate_parasitics
+sta::delays_invalid
+report_state After
+set counts [flavour_counts]
+set end_rvt [share $counts R]
+set slvt_pct [share $counts SL]
 puts [format "FIGURE rvt_pct %.2f" $end_rvt]
 puts [format "FIGURE slvt_pct %.2f" $slvt_pct]
-puts "Run time [expr {[clock seconds] - $start_time}] s"
+puts "Run time [elapsed]"
 
 # Write the changed database
 file mkdir [file dirname $out_file]
@@ -320,7 +355,7 @@ puts "Wrote $out_file"
 
 set failures 0
 if {![timing_met]} {
-    puts "FAIL: setup or hold is worse than before the swap"
+    puts "FAIL: [timing_line] is worse than the rule allows"
     incr failures
 }
 if {$end_rvt < $target_pct} {
@@ -334,4 +369,5 @@ if {$slvt_pct > $max_slvt} {
 if {$failures} {
     exit 1
 }
-puts "PASS: RVT share reached with timing held"
+puts [format "PASS: RVT %.2f%% (target %s%%), SLVT %.2f%% (limit %s%%), %s" $end_rvt $target_pct $slvt_pct $max_slvt \
+    [timing_line]]

@@ -29,3 +29,6 @@ for 35%.
 
 What follows: swap one cell and back to see whether the slack returns, compare a failing endpoint's report before and
 after a batch, and re-extract or re-estimate parasitics after each batch. The 35% target stays open.
+
+The cause was found later (``r10_vt_trial_routed.rst``): a swap drops the estimated parasitics of the nets that it
+touches, and the undo does not bring them back.
