@@ -31,7 +31,12 @@ set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# Leave clk undriven for the hand-off timing models only, because write_timing_model adds the driver to every arc.
+if {[info exists ::clock_port_undriven] && $::clock_port_undriven} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 set outside [at_mean_arrival clk]
