@@ -117,6 +117,42 @@ proc low_via {via} {
     }
     return 0
 }
+# Decode a routed wire segment by segment, since Tcl has no shape iterator. A branch's first segment out of its
+# junction is judged by its far point only.
+proc wire_enters {wire x0 y0 x1 y1 margin} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} {
+            return 0
+        }
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            lassign [$decoder getPoint] x y
+            if {[llength $previous]} {
+                lassign $previous px py
+                if {min($px, $x) <= $x1 && max($px, $x) >= $x0 && min($py, $y) <= $y1 && max($py, $y) >= $y0} {
+                    return 1
+                }
+            } elseif {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                return 1
+            }
+            set previous [list $x $y]
+        } elseif {$op == $odb::dbWireDecoder_RECT && [llength $previous]} {
+            # Take a patch as its point widened by 0.1 um, because Tcl can't read its offsets. The routing
+            # obstructions checked above hold patches out exactly.
+            lassign $previous px py
+            if {$px >= $x0 - $margin && $px <= $x1 + $margin && $py >= $y0 - $margin && $py <= $y1 + $margin} {
+                return 1
+            }
+        } elseif {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT \
+                              $odb::dbWireDecoder_VWIRE]} {
+            set previous {}
+        }
+    }
+}
+
 set shapes 0
 foreach net [$block getNets] {
     foreach swire [$net getSWires] {
@@ -139,14 +175,10 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[overlaps [$shape getBox] $kx0 $ky0 $kx1 $ky1]} {
-                incr shapes
-                if {$shapes <= 5} {
-                    fail "[$net getName] is routed through the keep-out"
-                }
-            }
+    if {$wire ne "NULL" && [wire_enters $wire $kx0 $ky0 $kx1 $ky1 [expr {$dbu / 10}]]} {
+        incr shapes
+        if {$shapes <= 5} {
+            fail "[$net getName] is routed through the keep-out"
         }
     }
 }
@@ -300,8 +332,10 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        set layer [expr {[$shape isVia] ? [[$shape getTechVia] getTopLayer] : [$shape getTechLayer]}]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && $layer ni $low_layers && [$layer getType] eq "ROUTING"} {
             incr high
         }
