@@ -20,7 +20,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
-	skew_report vt_trial cases flow_clean
+	skew_report vt_trial cases flow_clean eco handoff
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -99,10 +99,11 @@ skew_report:
 # Move cells with setup slack at SS to RVT on a copy of a closed database
 VT_OUTPUT     ?= build/vt_trial/scrx_vt.odb
 VT_TARGET_RVT ?= 35
+VT_LOG        ?= vt_recovery
 vt_trial:
 	$(ORFS) ASAP7_USE_VT="LVT SLVT RVT" RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl VT_DB=$(abspath $(VT_DB)) \
 		VT_OUTPUT=$(abspath $(VT_OUTPUT)) VT_TARGET_RVT=$(VT_TARGET_RVT) VT_MAX_SLVT=$(VT_MAX_SLVT) \
-		RUN_LOG_NAME_STEM=vt_recovery run
+		RUN_LOG_NAME_STEM=$(VT_LOG) run
 
 # Bench cases from the reference model
 cases:
@@ -114,3 +115,53 @@ check_floorplan:
 
 flow_clean:
 	rm -rf $(FLOW_BUILD)
+
+# Hand-off views of a routed database
+# HANDOFF_TEST=1 accepts a database without detailed wires, for trying the target: it estimates the
+# parasitics and writes no SPEF, and no GDS if there is none.
+HANDOFF_DB   ?= $(FLOW_RESULTS)/6_final.odb
+HANDOFF_GDS  ?= $(basename $(HANDOFF_DB)).gds
+HANDOFF_DIR  ?= build/handoff
+HANDOFF_VT   ?= LVT SLVT RVT
+HANDOFF_TEST ?= 0
+HANDOFF_RUN = $(ORFS) WORK_HOME=$(abspath $(HANDOFF_DIR))/work ASAP7_USE_VT="$(HANDOFF_VT)" \
+	HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_TEST=$(HANDOFF_TEST)
+handoff:
+	@test -s $(HANDOFF_DB) || { echo "FAIL: no database $(HANDOFF_DB)"; exit 1; }
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $(addprefix $(HANDOFF_DIR)/,scrx.gds scrx.lef scrx_ss.lib scrx_ff.lib scrx.v scrx_pg.v scrx.spef \
+		scrx_func.sdc scrx_shift.sdc manifest.txt)
+	if [ -s $(HANDOFF_GDS) ]; then cp $(HANDOFF_GDS) $(HANDOFF_DIR)/scrx.gds; \
+	elif [ "$(HANDOFF_TEST)" != 1 ]; then echo "FAIL: no layout $(HANDOFF_GDS)"; exit 1; fi
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_layout.tcl RUN_LOG_NAME_STEM=handoff_layout run
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl HANDOFF_VIEW=model HANDOFF_CORNERS=slow \
+		HANDOFF_SDC=$(CURDIR)/constraints/views.sdc HANDOFF_OUTPUT=$(abspath $(HANDOFF_DIR))/scrx_ss.lib \
+		RUN_LOG_NAME_STEM=handoff_ss run
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl HANDOFF_VIEW=model HANDOFF_CORNERS=fast \
+		HANDOFF_SDC=$(CURDIR)/constraints/views.sdc HANDOFF_OUTPUT=$(abspath $(HANDOFF_DIR))/scrx_ff.lib \
+		RUN_LOG_NAME_STEM=handoff_ff run
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl HANDOFF_VIEW=sdc HANDOFF_CORNERS="slow fast" \
+		HANDOFF_SDC=$(CURDIR)/constraints/func.sdc HANDOFF_OUTPUT=$(abspath $(HANDOFF_DIR))/scrx_func.sdc \
+		RUN_LOG_NAME_STEM=handoff_func run
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl HANDOFF_VIEW=sdc HANDOFF_CORNERS="slow fast" \
+		HANDOFF_SDC=$(CURDIR)/constraints/shift.sdc HANDOFF_OUTPUT=$(abspath $(HANDOFF_DIR))/scrx_shift.sdc \
+		RUN_LOG_NAME_STEM=handoff_shift run
+	tclsh flow/handoff_manifest.tcl $(HANDOFF_DIR) $(abspath $(HANDOFF_DB)) $(abspath $(HANDOFF_GDS)) $(HANDOFF_TEST)
+
+# Repair a routed run's last misses into a run of its own, then fill and stream it
+ECO_FROM  ?= $(FLOW_BUILD)
+ECO_BUILD ?= build/flow_eco
+ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(DONT_USE)"
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/scrx/base
+eco:
+	test -f $(ECO_FROM)/results/asap7/scrx/base/5_route.odb
+	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs/asap7/scrx/base $(ECO_BUILD)/reports/asap7/scrx/base
+	rm -rf $(ECO_BUILD)/objects && cp -r $(ECO_FROM)/objects $(ECO_BUILD)/
+	cp $(ECO_FROM)/results/asap7/scrx/base/1_2_yosys.v $(ECO_FROM)/results/asap7/scrx/base/*.txt \
+		$(ECO_FROM)/results/asap7/scrx/base/mem.json $(ECO_RESULTS)/
+	cp $(ECO_FROM)/results/asap7/scrx/base/5_route.odb $(ECO_RESULTS)/5_route_start.odb
+	cp $(ECO_FROM)/results/asap7/scrx/base/5_route.sdc $(ECO_RESULTS)/5_route_start.sdc
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_START=5_route_start RUN_LOG_NAME_STEM=5_4_eco run
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
