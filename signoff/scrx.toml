@@ -1,9 +1,16 @@
 include = "signoff/scrx.limits.toml"
 design = "design.json"
 
+# Give every tool four times its default time, for 125,000 cells and six macros.
+patience = 4
+
+# The final stage can be set to an earlier database to try the logic checks before routing ends.
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/scrx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/scrx/base/6_final.odb"
+odb = "build/flow/results/asap7/scrx/base/$final.odb"
 gds = "build/flow/results/asap7/scrx/base/6_final.gds"
 
 [[mode]]
