@@ -1,8 +1,9 @@
 // Shared half-band decimator
 
 module scrx_halfband #(
-  parameter int COMPONENTS = 2,
-  parameter int FIRST_LATE = 1
+  parameter int COMPONENTS   = 2,
+  parameter int FIRST_LATE   = 1,
+  parameter bit FREE_RUNNING = 0
 ) (
   input  logic                       clk,
   input  logic                       advance,
@@ -28,9 +29,14 @@ module scrx_halfband #(
   logic signed [11:0] rounded;
   logic signed [9:0]  saturated;
 
+  logic shift;
+
+  // Shift on every cycle in a free-running stage, so that synthesis keeps no enable on its delay lines
+  assign shift = FREE_RUNNING ? 1'b1 : advance;
+
   // Shift each component's samples into its own delay line
   always_ff @(posedge clk) begin
-    if (advance) begin
+    if (shift) begin
       for (int n = 0; n < COMPONENTS; n++) begin
         history[n][1] <= sample[n];
         for (int k = 2; k <= 11; k++) begin

@@ -63,8 +63,9 @@ module scrx_lane #(
   assign first_component = {1'b0, frame_phase[0]};
 
   scrx_halfband #(
-    .COMPONENTS (2),
-    .FIRST_LATE (1)
+    .COMPONENTS   (2),
+    .FIRST_LATE   (1),
+    .FREE_RUNNING (1)
   ) u_first_x (
     .clk         (clk),
     .advance     (1'b1),
@@ -75,8 +76,9 @@ module scrx_lane #(
   );
 
   scrx_halfband #(
-    .COMPONENTS (2),
-    .FIRST_LATE (1)
+    .COMPONENTS   (2),
+    .FIRST_LATE   (1),
+    .FREE_RUNNING (1)
   ) u_first_y (
     .clk         (clk),
     .advance     (1'b1),
@@ -91,8 +93,9 @@ module scrx_lane #(
   assign second_component = frame_phase[1:0] + 2'd1;
 
   scrx_halfband #(
-    .COMPONENTS (4),
-    .FIRST_LATE (2)
+    .COMPONENTS   (4),
+    .FIRST_LATE   (2),
+    .FREE_RUNNING (0)
   ) u_second (
     .clk         (clk),
     .advance     (first_advance),
