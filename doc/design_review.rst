@@ -6,8 +6,7 @@ pins against the floorplan, timing budgets across boundaries and corners, the cl
 own hazards) and kept only the faults that it could show with a failing case. R12 and R13 come from a second review of
 the plan. Every fix below is in the plan and in :doc:`specification`.
 
-Bench runs are runs of the top-level testbench, named by their ``test`` argument. An entry marked *planned* names a
-run that has not been made yet.
+Bench runs are runs of the top-level testbench, named by their ``test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +44,8 @@ run that has not been made yet.
      - High
      - The first outline is about 165 x 118 um. Utilization is counted on the routed design, and the outline is
        resized from a placed and repaired run with scan and the tree, then fixed at RTL freeze.
-     - Floorplan check in CI (``flow/check_floorplan.tcl``), and the routed utilization of the first full pass in
-       ``runs/`` (planned; placed utilization 58.5% in ``runs/r05_t2_placement.rst``)
+     - Floorplan check in CI (``flow/check_floorplan.tcl``), and the same check on the routed database of run t2:
+       62.7% routed against 58.5% placed, and the outline that 54% needs (``runs/r08_t2_routed.rst``)
    * - R5
      - Bursts are read out after the boundary, but their tags came from the live channel state. A valid slot 5 burst
        read after a hop left with slot 1 and the fill flag. A newly active channel could send a stale buffer, and the
@@ -86,8 +85,9 @@ run that has not been made yet.
      - Medium
      - The advance is set at FF, at least 40 ps there. Hold buffers stay budgeted in the pin channels, and hold is
        judged at FF.
-     - Sign-off hold at FF in both modes (planned) and ``flow/report_skew.tcl``, which fails on run t2 (macros lead
-       the flops by -2.5 ps at FF)
+     - Sign-off hold at FF in both modes (``runs/r08_t2_routed.rst``) and ``flow/report_skew.tcl``, which fails on
+       the routed run t2 (macros 5.5 ps ahead of the flop mean at FF) and shows the tap macros 48 to 69 ps ahead of
+       their flops in tree trial t3 (``runs/r09_t3_tree.rst``)
    * - R11
      - The 50 ps freeze gate was read with ideal clocks, without 30 ps of skew and the clock-path derate. A path that
        passed the gate could fail by about 105 ps after the tree.

@@ -1,8 +1,9 @@
 Integration notes
 =================
 
-``scrx`` is a flat hard block with a core of about 165 x 118 um inside a 2.16 um margin (a die of about 169 x 122
-um). It runs from one 1.0 GHz clock. It takes capture from the ADC
+``scrx`` is a flat hard block with a core of 205.04 x 146.61 um inside a 2.16 um margin (a die of 209.36 x 150.93
+um) in its first routed run. At RTL freeze the outline grows to the one given in :doc:`physical_plan`. It runs from
+one 1.0 GHz clock. It takes capture from the ADC
 interface block on its west edge, takes configuration packets and reset on its north edge, and sends 64-symbol bursts
 to carrier recovery on its east edge. Its south edge carries the scan ports, and its south-west corner is left free for
 the chip's process and thermal monitor. The outline is a plan figure until RTL freeze, and the LEF in the hand-off set
@@ -175,28 +176,37 @@ opens while ``scan_en`` is high, so every flop shifts. The chains invert, becaus
 output. A bit is inverted at every flop that it passes, so your patterns must follow the order and length of each
 chain, which the flow reports after stitching.
 
-In functional mode hold ``scan_en`` at 0. The block is timed with it constant, and ``scan_in`` is then ignored. Reset
+In functional mode hold ``scan_en`` at 0. The block is timed with it constant, ``scan_in`` is then ignored, and
+``scan_out`` is held low, because each chain's last flop reaches its port through a gate on ``scan_en``. Reset
 the block after any scan operation before you use it again, because shifting leaves every flop in an arbitrary
 state.
 
 Hand-off views
 --------------
 
-The hand-off views are not built yet, because no routed database has passed through the Vt recovery ECO. They will
-come from the ECO database, be written under ``build/`` by a ``make`` target from a clean checkout, and never be kept
-in the repository. The set is:
+``make handoff`` writes the views of a routed database into ``build/handoff`` (``HANDOFF_DB`` names the database,
+by default the flow's ``6_final.odb``), with a ``manifest.txt`` that lists each file, its size and the database that
+it came from. The views are never kept in the repository. The target fails if a file is missing or empty.
 
-=========  ================================================================
-View       Content
-=========  ================================================================
-GDS        Final layout
-LEF        Outline, pins, the keep-out and the routing obstructions
-Liberty    Timing model of the block at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
-Netlist    ECO netlist, with the scan chains stitched
-SPEF       Extracted parasitics of the final layout
-SDC        Constraints for each mode (``func`` and ``shift``), written from the final database
-=========  ================================================================
+================  ================================================================================================
+View              Content
+================  ================================================================================================
+``scrx.gds``      Final layout
+``scrx.lef``      Outline, pins on M4 and M5 and supply pins on M9, obstructions on M1 to M8. The keep-out is clear
+                  on M1 to M7, and only the M8 straps cross it
+``scrx_ss.lib``   Timing model at SS (0.63 V, 100 C)
+``scrx_ff.lib``   Timing model at FF (0.77 V, 0 C)
+``scrx.v``        Netlist with the scan chains stitched, and ``scrx_pg.v`` with supply connections
+``scrx.spef``     Extracted parasitics. The kit has one set of extraction rules, so one file serves both corners
+``scrx_*.sdc``    Constraints of the ``func`` and ``shift`` modes, written by the timer from the final database
+================  ================================================================================================
+
+Each Liberty model is written in a session of its own with only that corner's libraries loaded, because with both
+corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models come from
+``constraints/views.sdc``, which leaves the clock port undriven, because a driver there is added to every arc (43 ps on
+this block). The models are nominal: they carry no OCV derate and no port load, so apply your own derates at the top.
+On run t2's routed database the clock to ``out_tvalid`` reads 514.8 ps at SS and 322.6 ps at FF.
 
 The SRAM macros have a typical view only, and the block's timing derates them by 10%. Figures in the Liberty models
 that pass through a macro are estimates for that reason. Before you use the views, read the table of targets and
-measured results in the README, which says whether the block is signed off.
+measured results in the README, which says whether the block is signed off and which run the views belong to.

@@ -22,9 +22,12 @@ below start at the south-west corner of the core. The outline is resized once fr
 and fixed at RTL freeze.
 
 The first full RTL did not fit that outline (167,816 cells, run r01). After the half-band sharing and with
-``EQ_TAPS`` at 3, the trial outline is 205.04 x 146.61 um with the tap columns at x = 89 and 158 um, which placed at
-58.5% by the definition below (run t2). The regions keep their order and scale with the outline. The outline is not
-fixed yet, because no routed run exists.
+``EQ_TAPS`` at 3, the trial outline is 205.04 x 146.61 um with the tap columns at x = 89 and 158 um. It placed at
+58.5% and routed at 62.7% by the definition below (run t2: 16,777 um² of cells and taps and 1,498 um² of macros over
+29,161 um²). The outline proposed at RTL freeze holds that area at 54%: a core of 220.536 x 157.68 um (4,084 sites by
+584 rows, 1.40:1) gives 33,874 um² outside the keep-out and 53.9%, with the tap columns scaled to x = 95.7 and
+169.9 um. The freeze's RTL change removes 2.3% of the synthesized area (run t4), which is left as margin. The regions
+keep their order and scale with the outline.
 
 =================  ==============================  ===================================================================
 Region             Place (plan)                    Content

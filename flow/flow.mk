@@ -20,7 +20,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
-	skew_report vt_trial cases flow_clean eco handoff
+	skew_report vt_trial cases flow_clean eco handoff signoff
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -154,7 +154,7 @@ ECO_BUILD ?= build/flow_eco
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(DONT_USE)"
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/scrx/base
-eco:
+eco: route
 	test -f $(ECO_FROM)/results/asap7/scrx/base/5_route.odb
 	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs/asap7/scrx/base $(ECO_BUILD)/reports/asap7/scrx/base
 	rm -rf $(ECO_BUILD)/objects && cp -r $(ECO_FROM)/objects $(ECO_BUILD)/
@@ -165,3 +165,8 @@ eco:
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_START=5_route_start RUN_LOG_NAME_STEM=5_4_eco run
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
+
+# Sign-off of the ECO run in both modes at every corner
+SIGNOFF_ARGS ?= -j 4
+signoff:
+	signoff run signoff/scrx.toml $(SIGNOFF_ARGS)

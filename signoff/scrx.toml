@@ -4,14 +4,16 @@ design = "design.json"
 # Give every tool four times its default time, for 125,000 cells and six macros.
 patience = 4
 
-# The final stage can be set to an earlier database to try the logic checks before routing ends.
+# The layout is the ECO run's (make eco). Set run = "flow" for the routed run before the ECO, or final to an
+# earlier stage to try the logic checks before routing ends.
 [vars]
+run = "flow_eco"
 final = "6_final"
 
 [files]
 synth = "build/flow/results/asap7/scrx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/scrx/base/$final.odb"
-gds = "build/flow/results/asap7/scrx/base/6_final.gds"
+odb = "build/$run/results/asap7/scrx/base/$final.odb"
+gds = "build/$run/results/asap7/scrx/base/6_final.gds"
 
 [[mode]]
 name = "func"
