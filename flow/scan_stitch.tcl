@@ -57,6 +57,19 @@ set by_x [lsort -integer -index 1 [lsort -integer -index 2 $flops]]
 set base_length [expr {$flop_count / $chain_count}]
 set longer_chains [expr {$flop_count % $chain_count}]
 
+# Take scan_en behind its port buffer, and keep the scan outputs' own port buffers out of timing repair
+set scan_enable ""
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+if {$scan_enable eq ""} {
+    utl::error FLW 914 "scan_en has no port buffer"
+}
+set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_out_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+
 set report_lines [list "# chain length inversions links_um head tail"]
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -130,14 +143,36 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         break
     }
 
-    # Drive scan_out from the tail, and remove the tie cell once it drives nothing
-    reconnect $sink $previous_net
+    # Drive scan_out from the tail through a gate on scan_en, so that the port stays low in functional mode as
+    # the RTL has it, and give the port a buffer of its own unless the flow has added one
+    set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
+    lassign [[lindex $order end 0] getLocation] gate_x gate_y
+    $gate setLocation $gate_x $gate_y
+    $gate setPlacementStatus PLACED
+    set gated_net [odb::dbNet_create $block scan_out_gated_$chain]
+    [$gate findITerm A] connect $previous_net
+    [$gate findITerm B] connect $scan_enable
+    [$gate findITerm Y] connect $gated_net
+    if {[$sink getName] eq "scan_out\[$chain\]"} {
+        set buffer [odb::dbInst_create $block $scan_out_buffer scan_out_buffer_$chain]
+        set box [$sink getBBox]
+        $buffer setLocation [$box xMin] [expr {max([$box yMin], [[$block getCoreArea] yMin])}]
+        $buffer setPlacementStatus PLACED
+        set port_net [odb::dbNet_create $block scan_out_port_$chain]
+        reconnect $sink $port_net
+        [$buffer findITerm A] connect $gated_net
+        [$buffer findITerm Y] connect $port_net
+    } else {
+        reconnect $sink $gated_net
+        set buffer [$sink getInst]
+    }
+    $buffer setDoNotTouch 1
     if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
     }
 
-    # Each SDFH inverts from SI to QN, and the path to the port has only buffers
+    # Each SDFH inverts from SI to QN, and the path to the port has only buffers and the gate
     set head [lindex $order 0 0]
     set tail [lindex $order end 0]
     lappend report_lines [format "%d %d %d %.1f %s %s" $chain $length $length [expr {$wire / double($dbu)}] \
