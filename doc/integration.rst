@@ -164,8 +164,9 @@ The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps a
 chip grid to all of them. The block's static IR drop limit is 2% of the supply on each rail, counted from its M9 pins
 with those pins held at the ideal supply. The drop of your chip-level grid up to the pins adds to it, so you must share
 the chip's total drop budget between the two levels, with 2% of it taken by the block. The block's analysis assumes
-3 mW for each of its six SRAM macros. The power of the standard cells will come from the activity of the testbench's
-workload run (planned), and it will be reported with the run.
+3 mW for each of its six SRAM macros. The power of the standard cells comes from the activity of the testbench's
+workload run on the final netlist. On run t2 that run failed on ``scan_out``, so neither power nor drop has been
+measured yet.
 
 Scan
 ----
@@ -177,7 +178,8 @@ output. A bit is inverted at every flop that it passes, so your patterns must fo
 chain, which the flow reports after stitching.
 
 In functional mode hold ``scan_en`` at 0. The block is timed with it constant, ``scan_in`` is then ignored, and
-``scan_out`` is held low, because each chain's last flop reaches its port through a gate on ``scan_en``. Reset
+``scan_out`` is held low, because each chain's last flop reaches its port through a gate on ``scan_en``. Run t2
+predates that gate, and its ``scan_out`` shows the last flop of each chain. Reset
 the block after any scan operation before you use it again, because shifting leaves every flop in an arbitrary
 state.
 

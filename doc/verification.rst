@@ -48,11 +48,12 @@ hop_timing        Packets at the decision cut, replacements before and after it,
 Coverage and mutants
 --------------------
 
-``signoff run signoff/scrx.toml --only coverage,mutants`` reached 100% of lines (493) and branches (177) at commit
-``0a8392a``, and caught 29 of 30 mutants over all modules and 16 of 20 in
-control logic. Survivors got better tests: the decided slot register's load (``hop_timing`` now ends a replacement
+``signoff run signoff/scrx.toml --only coverage,mutants`` reached 100% of lines (494) and branches (179) at commit
+``86a6744``, the RTL freeze, and caught 29 of 30 mutants over all modules and 17 of 20 in control logic (16 of 20 at
+``0a8392a``). Survivors got better tests: the decided slot register's load (``hop_timing`` now ends a replacement
 packet between the cut and channel 2's decision, which that mutant fails) and, in an earlier draw, the equalizer's
-clock enable (``idle_active`` now runs channel 2 alone). Four survivors remain, and no test at the ports can catch them:
+clock enable (``idle_active`` now runs channel 2 alone). The survivors of the last draw are of three kinds, and no test
+at the ports can catch them:
 
 * The load enable of the error registers in equalizer groups 0 and 3, held at 1. The registers then also take the
   errors of rows that make no update, and those products are never written.
@@ -76,12 +77,31 @@ Scan
 ``flow/scan_stitch.tcl`` orders the scan flops by placement into 16 chains whose lengths differ by at most one and
 writes a chain report. ``make scan_sim`` writes the netlist of a stage's database and shifts a pattern through every
 chain in Icarus, checking each chain's length and polarity against the report. ASAP7 scan flops give only QN, so a
-chain with an odd number of flops inverts.
+chain with an odd number of flops inverts. The shift passes on the routed netlist of run t2 (16 chains of 771 and 772
+flops).
+
+Layout checks of the project's own
+----------------------------------
+
+``flow/check_floorplan.tcl`` holds a placed or routed database to the floorplan targets: utilization as the plan
+defines it, the keep-out (blockages, no cell, and no M1 to M7 wire, via or pin inside), pin sides, macro places and
+orientations, no signal shape above M7, and a scan input on every flop. Tcl has no iterator over a wire's shapes, so
+the check decodes each wire segment by segment. It can't read the offsets of the router's small patches, so a patch
+is taken as its point widened by 0.1 um. ``flow/report_skew.tcl`` gives register skew, insertion delay and the macros'
+clock advance at SS and FF, by top-level instance and with each clock gate, on extracted parasitics once the database
+is routed. Both were seen failing on bad inputs: the floorplan check on a keep-out widened to 40 um, and the skew
+report on every run so far.
+
+``flow/vt_recovery.tcl`` (``make vt_trial``) leaves XOR, XNOR and half-adder cells at their flavour, because with three
+corners loaded their RVT views miss an arc that only the FF library has, so hold at FF could read better than it is.
+``flow/eco.tcl`` (``make eco``) repairs a routed database. It reads the extracted parasitics once for each corner,
+since one read leaves the fast corner's hold off, and its figures matched sign-off's on run t2 (-14.72 ps setup,
+-2.37 ps hold).
 
 What is not covered
 -------------------
 
-* Gate-level simulation, equivalence and the other checks of a whole sign-off run have not been run yet, because no
-  routed database exists at this commit.
-* The scan shift has been simulated on a placed netlist only, not on a routed one.
-* ATPG coverage of the chains is not measured.
+* The scan flops' ATPG coverage is not measured.
+* The shift is simulated at zero delay. Shift timing rests on sign-off's ``shift`` mode.
+* The Liberty models of the hand-off views carry no OCV derate, and the LEF has not been read by a top-level router.
+* Everything that rests on the register-file macros is an estimate, because they have a typical view only.

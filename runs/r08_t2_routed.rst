@@ -27,9 +27,9 @@ Utilization (plan definition)          62.7%: 16,777 um² of cells and taps, 1,4
                                        um² of macros over 29,161 um²
 Keep-out                               no cell and no M1 to M7 shape inside            check_floorplan
 Signal shapes above M7                 0                                               check_floorplan
-Scan                                   12,337 scan flops, no other flop; shift through  scan_sim
-                                       all 16 chains of 771 and 772 flops on the final
-                                       netlist passes
+Scan                                   12,337 scan flops and no other flop, and a      scan_sim
+                                       shift through all 16 chains of 771 and 772
+                                       flops passes on the final netlist
 Vt shares                              SLVT 0.67%, LVT 99.33%, RVT 0% of 125,244       vt_report
 Register skew at SS / FF (extracted)   76.9 / 50.4 ps                                  skew_report
 Insertion delay at SS (latest flop)    326.6 ps                                        skew_report
@@ -42,7 +42,7 @@ Sign-off
 --------
 
 ``signoff run signoff/scrx.toml --record -j 4`` ran on the routed database in both modes at SS, TT and FF (with
-today's configuration that is ``-D run=flow``). Its verdict is **SIGNOFF FAIL**. The checks that failed, with their lines:
+today's configuration, ``-D run=flow``). Its verdict is **SIGNOFF FAIL**. The checks that failed, with their lines:
 
 * ``slack``: 33 of 36 items pass. Setup in ``func`` at SS misses by 14.7 ps on three endpoints (from
   ``u_hop_ctrl/time_count[1]`` to ``u_lane1/u_second/middle[9]``), and hold at FF by 2.4 ps on three endpoints in both
@@ -75,5 +75,5 @@ The constant nets came from hierarchical synthesis, which could not see that the
 is tied high. That is the freeze's RTL change (``FREE_RUNNING``, commit ``86a6744``). For this database, the ECO stage
 (``make eco``, ``flow/eco.tcl``) gives each load of a tie net its own tie cell, holds each ``scan_out`` low in
 functional mode behind a gate on ``scan_en`` and a port buffer, and repairs the setup and hold misses on parasitics
-extracted and read for each corner. Its run is ``r11_t2e_eco.rst``. The port skew needs the tree work of
-``r09_t3_tree.rst``.
+extracted and read for each corner. Its run stopped in detailed routing (``r11_t2e_eco.rst``), so these misses
+stand in ``signoff/pending``. The port skew needs the tree work of ``r09_t3_tree.rst``.

@@ -3,21 +3,25 @@ Runs
 
 Each row is one run of the flow, in ``build/`` under the run's name, with the commit of its RTL and scripts. Timing is
 at SS (setup) and FF (hold) in the ``func`` mode, from the flow's own reports. A dash means the stage was not reached or the figure was not
-measured. The DRC column of t2 is the router's own count after its first of up to 64 iterations; that run was still
-routing when these records were written.
+measured. The DRC column is the router's own count at the end of detailed routing. Sign-off figures are in the run
+records.
 
-======  =======  =================  ================  ===========  ========  ========  =====  ===================
-Run     Commit   Stage reached      WNS / TNS (ps)    Hold (ps)    Overflow  DRC       Cells  Area (um2)
-======  =======  =================  ================  ===========  ========  ========  =====  ===================
-r01     a47b123  floorplan (fails)  -                 -            -         -         167.8k 22,218 (synthesis)
-r02 E2  a47b123  synthesis          -                 -            -         -         125.6k 16,300 (synthesis)
-r02 E3  a47b123  synthesis          -                 -            -         -         121.0k 16,300 (synthesis)
-r02 E4  a47b123  synthesis          -                 -            -         -         115.2k 15,600 (synthesis)
-t1      0a8392a  placement          -151.3 / -22,586  -19.5        3.43%     -         101.4k 14,235 (53%)
-t2      0a8392a  placement          -46.7 / -951      -19.6        3.22%     -         116.0k 17,068 (58.5%)
-t2      0a8392a  global route       +0.032 / 0        +10.0        0         -         -      -
-t2      0a8392a  detailed route     -                 -            -         31,136    -      -
-======  =======  =================  ================  ===========  ========  ========  =====  ===================
+======  =======  =================  ================  ===========  ========  ========  =======  ===================
+Run     Commit   Stage reached      WNS / TNS (ps)    Hold (ps)    Overflow  DRC       Cells    Area (um2)
+======  =======  =================  ================  ===========  ========  ========  =======  ===================
+r01     a47b123  floorplan (fails)  -                 -            -         -         167.8k   22,218 (synthesis)
+r02 E2  a47b123  synthesis          -                 -            -         -         125.6k   16,300 (synthesis)
+r02 E3  a47b123  synthesis          -                 -            -         -         121.0k   16,300 (synthesis)
+r02 E4  a47b123  synthesis          -                 -            -         -         115.2k   15,600 (synthesis)
+t1      0a8392a  placement          -151.3 / -22,586  -19.5        3.43%     -         101.4k   14,235 (53%)
+t2      0a8392a  placement          -46.7 / -951      -19.6        3.22%     -         116.0k   17,068 (58.5%)
+t2      0a8392a  global route       +0.032 / 0        +10.0        0         -         -        -
+t2      0a8392a  routed, sign-off   -14.7 / -26.3     -2.4         0         0         125.2k   16,666 (62.7%)
+t3      fc939cb  tree (trial)       +0.111 / 0        +10.0        -         -         -        -
+t3      fc939cb  global route       +0.071 / 0        +10.0        0         -         -        -
+t4      86a6744  synthesis          -                 -            -         -         113.4k   15,739 (synthesis)
+t2e     d9d4efd  ECO (stopped)      -14.7 / -26.3     -2.4         -         >1.0M     -        -
+======  =======  =================  ================  ===========  ========  ========  =======  ===================
 
 Records of the runs that decided something:
 
@@ -28,3 +32,7 @@ Records of the runs that decided something:
 * ``r05_t2_placement.rst``: Kogge-Stone carries bring placed timing within 50 ps of the period.
 * ``r06_t2_tree_and_global_route.rst``: timing met after the tree and global route, and a tree that misses the skew plan.
 * ``r07_vt_trial.rst``: a first Vt recovery trial, which failed on its own timing after a swap.
+* ``r08_t2_routed.rst``: detailed route, GDS and the first whole sign-off of run t2, and the outline for 54%.
+* ``r09_t3_tree.rst``: the register files hung on the register tree, which halves the hold buffers.
+* ``r10_vt_trial_routed.rst``: 35% RVT reached on the routed database with timing no worse.
+* ``r11_t2e_eco.rst``: the ECO on run t2's routed database, stopped in its detailed route.
