@@ -166,7 +166,7 @@ eco: route
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 
-# Sign-off of the ECO run in both modes at every corner
+# Sign-off of the routed run in both modes at every corner
 SIGNOFF_ARGS ?= -j 4
-signoff:
+signoff: gds
 	signoff run signoff/scrx.toml $(SIGNOFF_ARGS)

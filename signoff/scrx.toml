@@ -4,10 +4,10 @@ design = "design.json"
 # Give every tool four times its default time, for 125,000 cells and six macros.
 patience = 4
 
-# The layout is the ECO run's (make eco). Set run = "flow" for the routed run before the ECO, or final to an
-# earlier stage to try the logic checks before routing ends.
+# The layout is the routed run's. Set run = "flow_eco" for the ECO run (make eco), or final to an earlier stage to
+# try the logic checks before routing ends.
 [vars]
-run = "flow_eco"
+run = "flow"
 final = "6_final"
 
 [files]
