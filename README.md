@@ -45,15 +45,17 @@ RTL freeze is declared at commit `86a6744`. The runs asked for one RTL change, t
 (the sign-off line that asked for it is in the commit message and in `runs/r08_t2_routed.rst`). Later RTL changes
 need a reason from a report, a review or a failing test. The routed utilization of run t2 is 62.7% on a core of
 205.04 x 146.61 um, and the outline proposed with the freeze is a core of 220.536 x 157.68 um (1.40:1), which holds
-that area at 53.9% (see `doc/physical_plan.rst`). The flow still builds the trial outline, so that `make` rebuilds
-the runs recorded here; the next full run takes the proposed one.
+that area at 53.9% (see `doc/physical_plan.rst`). The flow keeps the trial outline until the next full run takes
+the proposed one. Run t2 was made with the flow of commit `8a1e2cd`, and the flow now also holds the tree of trial t3
+and the gated scan outputs, so rebuilding it gives their layout rather than t2's.
 
 Closed: the specification, the reference model and bench cases, the RTL and its self-checking testbench, the
 constraints for both modes, the flow from synthesis through detailed routing, fill and GDS with its floorplan, power
-grid, scan swap and stitch, a scripted ECO stage on the routed database, the hand-off views (`make handoff`), the
-project's own checks, and the CI run with coverage.
+grid, scan swap and stitch, the hand-off views (`make handoff`), the project's own checks, and the CI run with
+coverage.
 
-Open: a sign-off pass. The next full run takes the frozen RTL, the proposed outline, the tree of trial t3, and the
+Open: a sign-off pass, and an ECO stage that routes (`make eco` stopped in detailed routing on run t2, with over a
+million violations, `runs/r11_t2e_eco.rst`). The next full run takes the frozen RTL, the proposed outline, the tree of trial t3, and the
 scan outputs gated and kept behind port buffers of their own (`flow/scan_stitch.tcl`), which clears
 the `electrical` and `gatesim` misses at their source. It then needs the setup, hold and port-skew misses closed, the
 Vt recovery ECO (35% RVT), the cell count against the 52,000 target, and the hand-off views of the signed-off
