@@ -6,8 +6,8 @@ The lanes feed the time-shared equalizer in the centre, which sits between its f
 and output registers take the east edge. Configuration and the clock enter on the north edge, and scan on the south
 edge. The block is one flat partition with six register-file macros, signals on M1 to M7, and power on M8 and M9.
 
-No run has measured this plan yet. Every figure in it is marked as one of the following, and measured figures will be
-added beside the plan figures with the run that made them:
+Every figure in the plan is marked as one of the following, and measured figures stand beside the plan figures with
+the run that made them:
 
 * *plan*: an estimate or a choice of this plan.
 * *target*: a limit of the specification.
@@ -244,8 +244,8 @@ M9                vertical     Straps over the whole block, with the supply pins
 
 The static drop limit is 2% of the supply on each rail (target), counted from the M9 pins. It is the block's share of
 the chip's budget, because the drop of the chip grid above the pins adds to it. The analysis assumes 3 mW for each
-macro, 18 mW for the six (target). The standard-cell power comes from the activity of the testbench's workload run
-(planned). The cells next to the keep-out take their supply from the straps on its north and east sides.
+macro, 18 mW for the six (target). The standard-cell power comes from the activity of the testbench's workload run on
+the final netlist, which failed on ``scan_out`` in run t2, so power and drop are not measured yet. The cells next to the keep-out take their supply from the straps on its north and east sides.
 
 Scan
 ----
@@ -254,7 +254,8 @@ Scan uses mux-D flops in 16 chains whose lengths differ by at most one flop, abo
 every flop to a flop that has a scan twin (``DFFHQNx``, whose twin is ``SDFHx`` of the same strength and Vt). The flow
 swaps them after the floorplan and stitches the chains in placement order after placement, so each chain stays
 local. The chain ports sit on the south edge east of the keep-out. ASAP7 scan flops give only QN, so the chains
-invert. The macros are not in the chains, but every flop around them is. Each clock gate takes ``scan_en`` as its test
+invert. Each chain's last flop reaches its port through an AND gate on ``scan_en`` and a port buffer, so the port
+stays low in functional mode. The macros are not in the chains, but every flop around them is. Each clock gate takes ``scan_en`` as its test
 enable, so every flop shifts. A load takes about 7.8 us at 100 MHz (plan). The short links between neighbouring flops
 are the hold risk in shift mode at FF, and they get hold buffers there.
 
@@ -266,6 +267,7 @@ Synthesis maps every cell to LVT. Timing repair alone may use SLVT, up to 25% of
 more than that.
 
 After closure, the Vt recovery ECO (``scrx_eco``) runs on the frozen database. It swaps cells with positive slack at SS
-to RVT until at least 35% of the cells are RVT (target), about 18,200 cells (plan). The three Vt libraries share
+to RVT until at least 35% of the cells are RVT (target), about 18,200 cells (plan), or 43,836 of the 125,244 cells of
+run t2, which a trial reached with timing no worse (``runs/r10_vt_trial_routed.rst``). The three Vt libraries share
 footprints, so a swap moves no cell. Setup and hold must still be met at SS and FF in both modes, and the Vt shares and
 the typical-corner leakage are reported before and after the ECO.
