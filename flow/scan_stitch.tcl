@@ -70,6 +70,7 @@ if {$scan_enable eq ""} {
 set scan_out_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 set scan_out_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
+set kept_buffers {}
 set report_lines [list "# chain length inversions links_um head tail"]
 set first 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -166,7 +167,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         reconnect $sink $gated_net
         set buffer [$sink getInst]
     }
-    $buffer setDoNotTouch 1
+    lappend kept_buffers $buffer
     if {$tie ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
         odb::dbInst_destroy $tie
         odb::dbNet_destroy $tie_net
@@ -187,5 +188,9 @@ puts $report [join $report_lines \n]
 close $report
 puts "Scan stitch: $flop_count flops in $chain_count chains of $base_length to [expr {$base_length + ($longer_chains > 0)}]"
 
-# Join the port buffers to the supplies
+# Join the port buffers to the supplies, then keep the scan outputs' buffers from timing repair. Supplies come
+# first, because global_connect passes over a dont-touch cell.
 source [file join [file dirname [info script]] connect.tcl]
+foreach buffer $kept_buffers {
+    $buffer setDoNotTouch 1
+}
