@@ -13,6 +13,7 @@
     "rtl/scrx_eq.sv",
     "rtl/scrx_cfg_rx.sv",
     "rtl/scrx_hop_ctrl.sv",
+    "rtl/scrx_phase_copy.sv",
     "rtl/scrx_burst_writer.sv",
     "rtl/scrx_output.sv",
     "rtl/scrx.sv"

@@ -50,7 +50,9 @@ module scrx #(
 
   // time and channel state
   logic                   cfg_open;
-  logic [2:0]             frame_phase;
+  logic [2:0]             frame_phase_next;
+  logic [3:0][2:0]        lane_phase;
+  logic [2:0]             eq_phase;
   logic [15:0]            symbol;
   logic [9:0]             cycle_count;
   logic [3:0]             chan_active;
@@ -146,7 +148,7 @@ module scrx #(
     .packet_word    (packet_word),
     .packet_count   (packet_count),
     .cfg_open       (cfg_open),
-    .frame_phase    (frame_phase),
+    .frame_phase_next (frame_phase_next),
     .symbol         (symbol),
     .cycle_count    (cycle_count),
     .chan_active    (chan_active),
@@ -195,11 +197,42 @@ module scrx #(
     .gated_clk   (eq_clk)
   );
 
+  // Registered copies of the frame phase, one for each lane and one for the equalizer, on the free-running clock
+  scrx_phase_copy u_phase0 (
+    .clk        (clk),
+    .phase_next (frame_phase_next),
+    .phase      (lane_phase[0])
+  );
+
+  scrx_phase_copy u_phase1 (
+    .clk        (clk),
+    .phase_next (frame_phase_next),
+    .phase      (lane_phase[1])
+  );
+
+  scrx_phase_copy u_phase2 (
+    .clk        (clk),
+    .phase_next (frame_phase_next),
+    .phase      (lane_phase[2])
+  );
+
+  scrx_phase_copy u_phase3 (
+    .clk        (clk),
+    .phase_next (frame_phase_next),
+    .phase      (lane_phase[3])
+  );
+
+  scrx_phase_copy u_phase_eq (
+    .clk        (clk),
+    .phase_next (frame_phase_next),
+    .phase      (eq_phase)
+  );
+
   // Channel lanes
   scrx_lane #(.EQ_TAPS(EQ_TAPS)) u_lane0 (
     .clk         (lane_clk[0]),
     .sample_in   (sample_in),
-    .frame_phase (frame_phase),
+    .frame_phase (lane_phase[0]),
     .nco_word    (chan_word[0]),
     .nco_restart (nco_restart[0]),
     .window      (window[0])
@@ -208,7 +241,7 @@ module scrx #(
   scrx_lane #(.EQ_TAPS(EQ_TAPS)) u_lane1 (
     .clk         (lane_clk[1]),
     .sample_in   (sample_in),
-    .frame_phase (frame_phase),
+    .frame_phase (lane_phase[1]),
     .nco_word    (chan_word[1]),
     .nco_restart (nco_restart[1]),
     .window      (window[1])
@@ -217,7 +250,7 @@ module scrx #(
   scrx_lane #(.EQ_TAPS(EQ_TAPS)) u_lane2 (
     .clk         (lane_clk[2]),
     .sample_in   (sample_in),
-    .frame_phase (frame_phase),
+    .frame_phase (lane_phase[2]),
     .nco_word    (chan_word[2]),
     .nco_restart (nco_restart[2]),
     .window      (window[2])
@@ -226,7 +259,7 @@ module scrx #(
   scrx_lane #(.EQ_TAPS(EQ_TAPS)) u_lane3 (
     .clk         (lane_clk[3]),
     .sample_in   (sample_in),
-    .frame_phase (frame_phase),
+    .frame_phase (lane_phase[3]),
     .nco_word    (chan_word[3]),
     .nco_restart (nco_restart[3]),
     .window      (window[3])
@@ -236,7 +269,7 @@ module scrx #(
   scrx_eq #(.EQ_TAPS(EQ_TAPS)) u_eq (
     .clk               (eq_clk),
     .rst               (rst),
-    .frame_phase       (frame_phase),
+    .frame_phase       (eq_phase),
     .symbol            (symbol),
     .chan_active       (chan_active),
     .chan_fill         (chan_fill),

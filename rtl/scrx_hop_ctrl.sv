@@ -16,7 +16,7 @@ module scrx_hop_ctrl (
 
   // time
   output logic             cfg_open,
-  output logic [2:0]       frame_phase,
+  output logic [2:0]       frame_phase_next,
   output logic [15:0]      symbol,
   output logic [9:0]       cycle_count,
 
@@ -82,7 +82,8 @@ module scrx_hop_ctrl (
     end
   end
 
-  assign frame_phase = time_count[2:0];
+  // The frame phase is time_count[2:0]. Its consumers each hold a registered copy, loaded with the next cycle's phase
+  assign frame_phase_next = rst ? TIME_AFTER_RESET[2:0] : time_count[2:0] + 3'd1;
   assign symbol = time_count[18:3];
   assign cycle_count = time_count[9:0];
   assign near_boundary = time_count[8:1] == 8'hff;
