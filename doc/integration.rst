@@ -1,14 +1,12 @@
 Integration notes
 =================
 
-``scrx`` is a flat hard block with a core of 205.04 x 146.61 um inside a 2.16 um margin (a die of 209.36 x 150.93
-um) in its first routed run. At RTL freeze the outline grows to the one given in :doc:`physical_plan`. It runs from
-one 1.0 GHz clock. It takes capture from the ADC
-interface block on its west edge, takes configuration packets and reset on its north edge, and sends 64-symbol bursts
-to carrier recovery on its east edge. Its south edge carries the scan ports, and its south-west corner is left free for
-the chip's process and thermal monitor. The outline is a plan figure until RTL freeze, and the LEF in the hand-off set
-is the final word on it. Ports and their function are listed in :doc:`interface`, and the placement inside the block
-is described in :doc:`physical_plan`.
+``scrx`` is a flat hard block with a core of 220.536 x 157.68 um inside a 2.16 um margin, so its die is
+224.856 x 162.0 um (36,427 um²). It runs from one 1.0 GHz clock. It takes capture from the ADC interface block on its
+west edge, takes configuration packets and reset on its north edge, and sends 64-symbol bursts to carrier recovery on
+its east edge. Its south edge carries the scan ports, and its south-west corner is left free for the chip's process
+and thermal monitor. The LEF in the hand-off set is the final word on the outline and pins. Ports and their function
+are listed in :doc:`interface`, and the placement inside the block is described in :doc:`physical_plan`.
 
 Neighbours and port budgets
 ---------------------------
@@ -160,13 +158,31 @@ keep the monitor's own routing below M8.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps across the whole block. Connect the
-chip grid to all of them. The block's static IR drop limit is 2% of the supply on each rail, counted from its M9 pins
-with those pins held at the ideal supply. The drop of your chip-level grid up to the pins adds to it, so you must share
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps across the whole block: 1.6 um wide,
+running north to south over the full core height, one pair every 10.8 um. ``VDD`` straps are centred at
+x = 7.36 + 10.8k um (k = 0 to 19) and ``VSS`` straps at x = 4.16 + 10.8k um (k = 0 to 20), in die coordinates. Connect
+the chip grid to all of them.
+
+The block's static IR drop limit is 2% of the supply on each rail, counted from its supply feed points with those
+points held at the ideal supply. The drop of your chip-level grid up to the feed points adds to it, so you must share
 the chip's total drop budget between the two levels, with 2% of it taken by the block. The block's analysis assumes
-3 mW for each of its six SRAM macros. The power of the standard cells comes from the activity of the testbench's
-workload run on the final netlist. On run t2 that run failed on ``scan_out``, so neither power nor drop has been
-measured yet.
+3 mW for each of its six SRAM macros, and takes the power of the standard cells from the activity of the testbench's
+workload run on the final netlist.
+
+The analysis assumes that the chip feeds the M9 straps from flip-chip bumps of 16 um that stand over the block, each
+rail's bumps about 54 um apart in x and 50 um in y, VDD and VSS interleaved, and that each bump reaches its strap at
+three points under the pad, 6 um apart. A grid fed over every strap along its whole length shows much less drop
+than the real feed gives, so sign-off is given these points (``power.sources`` in ``signoff/scrx.toml``):
+
+======  ========================================  ==============================
+Rail    Bump centres, x (um, on the strap)        Bump centres, y (um)
+======  ========================================  ==============================
+VDD     28.96, 82.96, 136.96, 190.96              30, 80, 130
+VSS     58.16, 112.16, 166.16, 220.16             55, 105, 150
+======  ========================================  ==============================
+
+If your bump plan differs, in particular if a rail's bumps are further apart than this, the block's drop figure does
+not hold for it, and it must be measured again with your points.
 
 Scan
 ----

@@ -126,6 +126,32 @@ At 1.4:1 a core of 19,620 um² is 165.7 x 118.4 um, so the outline is 165 x 118 
 18,570 um² outside the keep-out, the routed utilization comes to 51% at 20% growth, 54% at 30% and 58% at 40% (plan).
 The first placed and repaired run with scan and the tree replaces the estimate.
 
+Corrected planned size
+~~~~~~~~~~~~~~~~~~~~~~
+
+The count above was an estimate, and the runs replaced it. The corrected planned size is about 113,000 synthesized
+and 125,000 routed standard cells at ``EQ_TAPS`` 3 (taps and fill aside), reached without padding and without cutting
+function:
+
+=====================================================  ==========  =====================================
+Step                                                   Cells       Run
+=====================================================  ==========  =====================================
+First full RTL, ``EQ_TAPS`` 4, stock adder map off     167,816     ``runs/r01_first_synthesis.rst``
+Same RTL, Kogge-Stone carry map and ABC speed script   125,614     ``runs/r02_synthesis_mapping.rst`` E2
+Shared half-bands, equalizer trim, ``EQ_TAPS`` 3       -27%        ``runs/r03_sharing_and_taps.rst``
+                                                                   (Yosys generic count, 100,295 to
+                                                                   73,280)
+ORFS synthesis of that RTL                             117,149     run t2 (``runs/r05_t2_placement.rst``)
+Frozen RTL (free-running first half-bands)             113,423     run t4
+Routed with scan, tree, repair and hold buffers        125,244     run t2 (``runs/r08_t2_routed.rst``)
+=====================================================  ==========  =====================================
+
+The mapping took a quarter of the first count, and the RTL's sharing a further quarter; at 3 taps the lanes are the
+larger part, with their shared half-bands' delay lines and the two mixers. Scan, the tree, repair and hold buffers
+then add about 10% in cells (run t2). The locked ``cells`` figure of sign-off (104,000) bounds synthesis only, and
+the requirements' 52,000 stays their estimate. The outline below is fixed from run t2's routed area, not from the
+plan count above.
+
 The load is not even across the regions. On the same estimate (plan):
 
 ===================  ============  ====================  ===========

@@ -227,3 +227,12 @@ configuration receiver, the hop controller and the output are never gated.
 
 Gating changes no output. A lane that was gated keeps stale samples, but an activation always starts with a fill burst
 whose data is 0, and its first real symbol (``f = 64(B+1)``) uses only samples from ``t >= 512B + 400``.
+
+Implementation size
+-------------------
+
+The requirements give about 52,000 placed cells as an estimate. The full function, with ``EQ_TAPS`` at its smallest
+value of 3 and the half-band arithmetic shared between I and Q, synthesizes to about 113,000 ASAP7 cells and routes to
+about 125,000 at 1.0 GHz. That is the corrected planned size. It is reached without padding and without cutting
+function, and the derivation from the synthesis runs is in the physical plan (``doc/physical_plan.rst``, "Corrected
+planned size"). The locked ``cells`` figure of sign-off (104,000) bounds synthesis only.

@@ -68,7 +68,7 @@ note [format "utilization %.1f%% (band %s to %s%%)" $utilization $::env(UTILIZAT
 if {$utilization > $::env(UTILIZATION_MAX)} {
     fail [format "utilization %.1f%% is above %s%%" $utilization $::env(UTILIZATION_MAX)]
 } elseif {$utilization < $::env(UTILIZATION_MIN)} {
-    note "utilization is below the band, so the outline can shrink"
+    fail [format "utilization %.1f%% is below %s%%" $utilization $::env(UTILIZATION_MIN)]
 }
 
 # Check the keep-out: blockages present, no cell, no shape on M1 to M7

@@ -41,8 +41,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Floorplan outline
-export CORE_WIDTH   ?= 205.038
-export CORE_HEIGHT  ?= 146.61
+# Fixed at RTL freeze from run t2's routed area: 4,084 sites by 584 rows (1.40:1), 53.9% for t2's routed cells
+export CORE_WIDTH   ?= 220.536
+export CORE_HEIGHT  ?= 157.68
 export DIE_MARGIN   ?= 2.16
 export KEEPOUT_SIZE ?= 30
 export DIE_AREA  = 0 0 $(shell echo "$(CORE_WIDTH) + 2 * $(DIE_MARGIN)" | bc) $(shell echo "$(CORE_HEIGHT) + 2 * $(DIE_MARGIN)" | bc)
@@ -64,17 +65,19 @@ export POST_RESIZE_TCL       = $(FLOW_DIR)/connect.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/connect.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export HOLD_SLACK_MARGIN = 10
+# Run t2 lost 12.4 ps of hold between global and detailed route (10 ps margin, -2.4 ps at sign-off): 15 ps covers it
+export HOLD_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS ?= 1
 
 # Register file columns, from the west edge of the core (um)
-export TAP_WEST_X  ?= 89
-export TAP_EAST_X  ?= 158
+export TAP_WEST_X  ?= 95.7
+export TAP_EAST_X  ?= 169.9
 export TAP_ROW_GAP ?= 14
 
-# Utilization band for the floorplan check (%)
-export UTILIZATION_MIN ?= 48
-export UTILIZATION_MAX ?= 62
+# Utilization band for the floorplan check (%), by the plan's definition, around 54% on the routed design. After
+# placement the check takes the band of flow/flow.mk, since the tree, balancing and hold buffers add about four points.
+export UTILIZATION_MIN ?= 51
+export UTILIZATION_MAX ?= 57
 
 # Clock tree
 export SCRX_SDC = $(SDC_FILE)

@@ -1,9 +1,18 @@
 # Routed-database ECO
+#
+# A round on a copy of a routed database: time it on extracted parasitics (read once for each corner), make the
+# edits of ECO_EDIT (a script of its own), legalize only new and resized cells with every unchanged cell LOCKED,
+# destroy the wires of every net with a pin on a new, moved or resized cell, route those nets by an incremental
+# global route and a detailed route with the flow's own arguments, fill, and time the result again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
+set ::eco_edit $::env(ECO_EDIT)
+if {![file exists $::eco_edit]} {
+    error "no ECO edit script $::eco_edit"
+}
 
 # Time the routed design with the tree built and extracted parasitics
 set ::clock_tree_built 1
@@ -12,7 +21,7 @@ set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
 # Read the parasitics once for each corner, because one read leaves the fast corner's hold off
-proc read_corner_parasitics {spef} {
+proc ::eco_read_parasitics {spef} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -20,18 +29,20 @@ proc read_corner_parasitics {spef} {
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_start.spef
-read_corner_parasitics $::env(RESULTS_DIR)/eco_start.spef
-puts "Before the ECO"
+::eco_read_parasitics $::env(RESULTS_DIR)/eco_start.spef
+puts "ECO: before the edits"
 report_worst_slack -max
 report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_before.rpt
+report_tns
 
-# Note where every cell stands, to find the ones that the ECO moves or changes
+# Note where every cell stands and what it is, to find the ones that the edits add, move or change
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    }
 }
-set touched_nets [dict create]
+set ::eco_touched_nets [dict create]
 
 remove_fillers
 if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
@@ -41,150 +52,22 @@ if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
 }
 global_route -start_incremental
 
-# Split tie nets: one tie cell beside each load
-# Hierarchical synthesis left eight constant nets in the first half-bands with 420 loads on one tie cell each,
-# which sign-off reads as a 2.4 ns slew.
-set new_ties 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![regexp {^TIE(HI|LO)} [$master getName]]} {
-        continue
-    }
-    set output [lindex [$inst getITerms] 0]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set output $iterm
-        }
-    }
-    set net [$output getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    if {[llength $loads] <= 1} {
-        continue
-    }
-    dict set touched_nets [$net getName] 1
-    foreach load [lrange $loads 1 end] {
-        set tie [odb::dbInst_create $block $master [$inst getName]_eco$new_ties]
-        lassign [[$load getInst] getLocation] x y
-        $tie setLocation $x $y
-        $tie setPlacementStatus PLACED
-        set tie_net [odb::dbNet_create $block [$net getName]_eco$new_ties]
-        $load disconnect
-        $load connect $tie_net
-        [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
-        dict set touched_nets [$tie_net getName] 1
-        incr new_ties
-    }
-}
-puts "Added $new_ties tie cells"
-
-# Hold each scan output low in functional mode, as the RTL does, through a gate on scan_en and a port buffer
-set scan_enable_net ""
-set scan_enable [$block findBTerm scan_en]
-foreach iterm [[$scan_enable getNet] getITerms] {
-    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} {
-                set scan_enable_net [$output getNet]
-            }
-        }
-    }
-}
-if {$scan_enable_net eq ""} {
-    error "scan_en has no input buffer"
-}
-set and_cell [$db findMaster AND2x2_ASAP7_75t_L]
-set port_cell [$db findMaster BUFx4_ASAP7_75t_L]
-set gated 0
-foreach bterm [$block getBTerms] {
-    if {![string match scan_out* [$bterm getName]]} {
-        continue
-    }
-    set net [$bterm getNet]
-    set box [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-    set gate [odb::dbInst_create $block $and_cell scan_out_gate_eco$gated]
-    set buffer [odb::dbInst_create $block $port_cell scan_out_buffer_eco$gated]
-    foreach inst [list $gate $buffer] {
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-    }
-    set gated_net [odb::dbNet_create $block scan_out_gated_eco$gated]
-    set port_net [odb::dbNet_create $block scan_out_port_eco$gated]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$gate findITerm A] connect $net
-    [$gate findITerm B] connect $scan_enable_net
-    [$gate findITerm Y] connect $gated_net
-    [$buffer findITerm A] connect $gated_net
-    [$buffer findITerm Y] connect $port_net
-    foreach touched [list $net $scan_enable_net $gated_net $port_net] {
-        dict set touched_nets [$touched getName] 1
-    }
-    incr gated
-}
-puts "Gated $gated scan outputs"
-
-# Buffer each other output port whose net also feeds logic
-set buffer_cell [$db findMaster BUFx4_ASAP7_75t_L]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ni {SIGNAL}} {
-        continue
-    }
-    set net [$bterm getNet]
-    set loads 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr loads
-        }
-    }
-    if {$loads == 0} {
-        continue
-    }
-    set name [$bterm getName]
-    set buffer [odb::dbInst_create $block $buffer_cell port_buffer_eco$port_buffers]
-    set box [$bterm getBBox]
-    set core [$block getCoreArea]
-    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
-    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set port_net [odb::dbNet_create $block port_net_eco$port_buffers]
-    $bterm disconnect
-    $bterm connect $port_net
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
-    dict set touched_nets [$net getName] 1
-    dict set touched_nets [$port_net getName] 1
-    incr port_buffers
-}
-puts "Buffered $port_buffers output ports"
-global_connect
-
-# Repair the last setup and hold misses on the extracted parasitics, which new nets lack
 set_dont_use $::env(DONT_USE_CELLS)
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -setup_margin 0
+puts "ECO: edits from $::eco_edit"
+source $::eco_edit
 
-# Legalize only what is new or changed
+# Legalize only what is new or changed: every unchanged cell is LOCKED around the placer
+set locked 0
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         lassign [dict get $before [$inst getName]] x y master
         if {[[$inst getMaster] getName] eq $master} {
             $inst setPlacementStatus LOCKED
+            incr locked
         }
     }
 }
+puts "ECO: $locked unchanged cells locked for detailed placement"
 detailed_placement
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]]} {
@@ -193,26 +76,45 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# Reroute every net of a cell that is new, moved or resized
+# Destroy the wires of every net with a pin on a cell that is new, moved or resized, and of every net that an edit
+# named in ::eco_touched_nets
+set added 0
+set moved 0
+set resized 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set changed 1
-    if {[dict exists $before $name]} {
+    if {[[$inst getMaster] getType] in {CORE_SPACER}} {
+        continue
+    }
+    if {![dict exists $before $name]} {
+        incr added
+        set changed 1
+    } else {
         lassign [dict get $before $name] x y master
         lassign [$inst getLocation] nx ny
-        set changed [expr {$x != $nx || $y != $ny || [[$inst getMaster] getName] ne $master}]
+        set was_moved [expr {$x != $nx || $y != $ny}]
+        set was_resized [expr {[[$inst getMaster] getName] ne $master}]
+        incr moved $was_moved
+        incr resized $was_resized
+        set changed [expr {$was_moved || $was_resized}]
     }
     if {$changed} {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-                dict set touched_nets [$net getName] 1
+                dict set ::eco_touched_nets [$net getName] 1
             }
         }
     }
 }
+set removed 0
+dict for {name entry} $before {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
 set rerouted 0
-foreach name [dict keys $touched_nets] {
+foreach name [dict keys $::eco_touched_nets] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         continue
@@ -223,10 +125,28 @@ foreach name [dict keys $touched_nets] {
     }
     incr rerouted
 }
-puts "Rerouting $rerouted nets"
+puts "ECO: $added cells added, $removed removed, $resized resized, $moved moved; $rerouted nets to reroute"
+utl::metric_int "eco__added" $added
+utl::metric_int "eco__resized" $resized
+utl::metric_int "eco__rerouted_nets" $rerouted
+
 global_route -end_incremental
+
+# The flow's own detailed-route arguments
+set drt_args ""
+append_env_var drt_args dbProcessNode -db_process_node 1
+append_env_var drt_args OR_SEED -or_seed 1
+append_env_var drt_args OR_K -or_k 1
+append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1
+    -verbose 1 {*}$drt_args
+if {![design_is_routed]} {
+    error "ECO: nets are left unrouted"
+}
 
 # Fill the rows again and join the supplies
 filler_placement $::env(FILL_CELLS)
@@ -236,10 +156,11 @@ check_placement
 # Time the result
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_end.spef
-read_corner_parasitics $::env(RESULTS_DIR)/eco_end.spef
-puts "After the ECO"
+::eco_read_parasitics $::env(RESULTS_DIR)/eco_end.spef
+puts "ECO: after the route"
 report_worst_slack -max
 report_worst_slack -min
+report_tns
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_after.rpt
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -5,6 +5,10 @@ NUM_CORES  ?= 4
 EQ_TAPS    ?= 3
 FLOW_BUILD ?= build/flow
 
+# Utilization band of the floorplan check after placement (flow/config.mk gives the routed one)
+UTILIZATION_PLACED_MIN ?= 46.5
+UTILIZATION_PLACED_MAX ?= 52.5
+
 # Keep flops off DFFHQx4, which has no scan twin, and keep SLVT out of synthesis so that only repair uses it.
 DONT_USE       = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 SYNTH_DONT_USE = $(DONT_USE) *_ASAP7_75t_SL
@@ -20,7 +24,8 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
-	skew_report vt_trial cases flow_clean eco handoff signoff
+	skew_report vt_trial cases flow_clean eco handoff signoff mode_report vt_eco \
+	ci_func ci_shift ci_floorplan ci_scan ci_early
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -50,27 +55,38 @@ route: cts
 gds: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
-# Run through global placement, then hold the result to its constraints and floorplan
+# Run through global placement, then hold the result to its constraints and floorplan. The five checks read the same
+# database and run side by side.
+CI_DB = $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
 ci: floorplan
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl \
-		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb \
+	$(MAKE) --no-print-directory -j 5 --output-sync=target ci_func ci_shift ci_floorplan ci_scan ci_early
+
+ci_func:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl CHECK_DB=$(CI_DB) \
 		CHECK_SDC=$(CURDIR)/constraints/func.sdc CHECK_ENDPOINTS=1 RUN_LOG_NAME_STEM=ci_func run
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl \
-		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb \
+ci_shift:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/ci_check.tcl CHECK_DB=$(CI_DB) \
 		CHECK_SDC=$(CURDIR)/constraints/shift.sdc CHECK_ENDPOINTS=0 RUN_LOG_NAME_STEM=ci_shift run
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl \
-		CHECK_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb CHECK_LEGALIZE=1 RUN_LOG_NAME_STEM=check_floorplan run
-	$(MAKE) --no-print-directory scan_sim SCAN_DB=$(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
-	signoff run signoff/scrx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+ci_floorplan:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl CHECK_DB=$(CI_DB) \
+		CHECK_LEGALIZE=1 UTILIZATION_MIN=$(UTILIZATION_PLACED_MIN) UTILIZATION_MAX=$(UTILIZATION_PLACED_MAX) \
+		RUN_LOG_NAME_STEM=check_floorplan run
+ci_scan:
+	$(MAKE) --no-print-directory scan_sim SCAN_DB=$(CI_DB)
+ci_early:
+	signoff run signoff/scrx.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(FLOW_BUILD)/signoff_early
 
 # Shift a pattern through every scan chain of a stage's netlist
 SCAN_DB ?= $(abspath $(FLOW_RESULTS))/3_place.odb
+SCAN_OUT    ?= $(FLOW_BUILD)
+SCAN_CHAINS ?= $(FLOW_BUILD)/reports/asap7/scrx/base/scan_chains.rpt
 scan_sim:
-	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_DB=$(SCAN_DB) \
-		NETLIST_FILE=$(abspath $(FLOW_BUILD))/scan_netlist.v RUN_LOG_NAME_STEM=scan_netlist run
-	python3 tests/scan/run_shift.py --netlist $(FLOW_BUILD)/scan_netlist.v \
-		--chains $(FLOW_BUILD)/reports/asap7/scrx/base/scan_chains.rpt --build $(FLOW_BUILD)/scan_sim
+	mkdir -p $(SCAN_OUT)
+	$(ORFS) WORK_HOME=$(abspath $(SCAN_OUT)) RUN_SCRIPT=$(CURDIR)/flow/write_netlist.tcl NETLIST_DB=$(SCAN_DB) \
+		NETLIST_FILE=$(abspath $(SCAN_OUT))/scan_netlist.v RUN_LOG_NAME_STEM=scan_netlist run
+	python3 tests/scan/run_shift.py --netlist $(SCAN_OUT)/scan_netlist.v \
+		--chains $(SCAN_CHAINS) --build $(SCAN_OUT)/scan_sim
 
 # Four-state simulation of the RTL after reset
 xcheck:
@@ -95,6 +111,24 @@ MACRO_ADVANCE_MIN ?= 40
 skew_report:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_skew.tcl SKEW_DB=$(abspath $(SKEW_DB)) SKEW_MAX=$(SKEW_MAX) \
 		MACRO_ADVANCE_MIN=$(MACRO_ADVANCE_MIN) RUN_LOG_NAME_STEM=skew_report run
+
+# Setup and hold of a routed database in func at SS and FF, on extracted parasitics, one corner a session as sign-off
+# times them, and the scan enable's tree at SS and FF, which both modes hold by case analysis. shift is left to
+# sign-off: with scan_en held at 1, OpenSTA passes no clock edge through the clock gates (SE at 1), so a session of
+# the flow's own leaves the gated registers untimed in shift (run t2: +7.7 ps here against sign-off's -2.4 ps).
+MODES_DB  ?= $(or $(DB),$(abspath $(FLOW_RESULTS))/6_final.odb)
+MODES_DIR ?= build/modes
+MODES_RUN  = $(ORFS) WORK_HOME=$(abspath $(MODES_DIR))/work ASAP7_USE_VT="LVT SLVT RVT" \
+	RUN_SCRIPT=$(CURDIR)/flow/report_modes.tcl MODES_DB=$(abspath $(MODES_DB))
+mode_report:
+	mkdir -p $(MODES_DIR)
+	rm -f $(MODES_DIR)/*.txt $(MODES_DIR)/*.spef
+	$(MODES_RUN) CORNERS=slow MODES_SDC=$(CURDIR)/constraints/func.sdc MODES_NAME=func MODES_SCAN_ENABLE=1 \
+		MODES_CORNER_LABEL=SS MODES_REPORT=$(abspath $(MODES_DIR))/func_ss.txt RUN_LOG_NAME_STEM=modes_func_ss run
+	$(MODES_RUN) CORNERS=fast MODES_SDC=$(CURDIR)/constraints/func.sdc MODES_NAME=func MODES_SCAN_ENABLE=1 \
+		MODES_CORNER_LABEL=FF MODES_SPEF=$(abspath $(MODES_DIR))/func_ss.spef \
+		MODES_REPORT=$(abspath $(MODES_DIR))/func_ff.txt RUN_LOG_NAME_STEM=modes_func_ff run
+	cat $(MODES_DIR)/func_ss.txt $(MODES_DIR)/func_ff.txt
 
 # Move cells with setup slack at SS to RVT on a copy of a closed database
 VT_OUTPUT     ?= build/vt_trial/scrx_vt.odb
@@ -148,25 +182,54 @@ handoff:
 		RUN_LOG_NAME_STEM=handoff_shift run
 	tclsh flow/handoff_manifest.tcl $(HANDOFF_DIR) $(abspath $(HANDOFF_DB)) $(abspath $(HANDOFF_GDS)) $(HANDOFF_TEST)
 
-# Repair a routed run's last misses into a run of its own, then fill and stream it
+# Repair a routed run's last misses into a run of its own, then fill and stream it (flow/eco.tcl with the edits of
+# ECO_EDIT). It reads the routed run ECO_FROM and builds nothing there.
 ECO_FROM  ?= $(FLOW_BUILD)
 ECO_BUILD ?= build/flow_eco
+ECO_EDIT  ?= $(CURDIR)/flow/eco_repair.tcl
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(ECO_BUILD)) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(DONT_USE)"
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/scrx/base
-eco: route
+eco:
 	test -f $(ECO_FROM)/results/asap7/scrx/base/5_route.odb
+	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_RESULTS) $(ECO_BUILD)/logs/asap7/scrx/base $(ECO_BUILD)/reports/asap7/scrx/base
-	rm -rf $(ECO_BUILD)/objects && cp -r $(ECO_FROM)/objects $(ECO_BUILD)/
+	cp -r $(ECO_FROM)/objects $(ECO_BUILD)/
 	cp $(ECO_FROM)/results/asap7/scrx/base/1_2_yosys.v $(ECO_FROM)/results/asap7/scrx/base/*.txt \
 		$(ECO_FROM)/results/asap7/scrx/base/mem.json $(ECO_RESULTS)/
 	cp $(ECO_FROM)/results/asap7/scrx/base/5_route.odb $(ECO_RESULTS)/5_route_start.odb
 	cp $(ECO_FROM)/results/asap7/scrx/base/5_route.sdc $(ECO_RESULTS)/5_route_start.sdc
-	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_START=5_route_start RUN_LOG_NAME_STEM=5_4_eco run
+	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_START=5_route_start ECO_EDIT=$(ECO_EDIT) \
+		RUN_LOG_NAME_STEM=5_4_eco run
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 
-# Sign-off of the routed run in both modes at every corner
-SIGNOFF_ARGS ?= -j 4
-signoff: gds
-	signoff run signoff/scrx.toml $(SIGNOFF_ARGS)
+# Vt recovery ECO on a copy of the closed database (VT_FROM): cells off the clock network with setup slack at SS move
+# to their RVT twins of the same footprint (flow/vt_recovery.tcl, func mode; hold at FF and SS), so no wire changes.
+# The result is the ECO run's 6_1_fill.odb; the flow's final report and GDS then follow, and both modes are timed.
+VT_FROM    ?= $(FLOW_BUILD)
+VT_BUILD   ?= build/flow_vt
+VT_ORFS     = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(VT_BUILD)) NUM_CORES=$(NUM_CORES) EQ_TAPS=$(EQ_TAPS) DONT_USE_CELLS="$(DONT_USE)" \
+	ASAP7_USE_VT="LVT SLVT RVT"
+VT_RESULTS  = $(VT_BUILD)/results/asap7/scrx/base
+VT_FROM_RESULTS = $(VT_FROM)/results/asap7/scrx/base
+vt_eco:
+	test -f $(VT_FROM_RESULTS)/6_final.odb
+	rm -rf $(VT_BUILD)
+	mkdir -p $(VT_RESULTS) $(VT_BUILD)/logs/asap7/scrx/base $(VT_BUILD)/reports/asap7/scrx/base
+	cp $(VT_FROM_RESULTS)/1_2_yosys.v $(VT_FROM_RESULTS)/*.txt $(VT_FROM_RESULTS)/mem.json $(VT_RESULTS)/
+	cp $(VT_FROM_RESULTS)/5_route.sdc $(VT_FROM_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/
+	$(VT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl VT_DB=$(abspath $(VT_FROM_RESULTS))/6_final.odb \
+		VT_OUTPUT=$(abspath $(VT_RESULTS))/6_1_fill.odb VT_TARGET_RVT=$(VT_TARGET_RVT) VT_MAX_SLVT=$(VT_MAX_SLVT) \
+		RUN_LOG_NAME_STEM=6_0_vt_recovery run
+	$(VT_ORFS) do-6_final.sdc do-6_report
+	$(VT_ORFS) do-gds
+	$(MAKE) --no-print-directory mode_report DB=$(abspath $(VT_RESULTS))/6_final.odb MODES_DIR=$(VT_BUILD)/modes
+
+# The whole sign-off from committed files: the flow to GDS, the repair ECO, sign-off of scrx, the Vt recovery ECO
+# and sign-off of scrx_eco beside it, then the project's own checks (flow/signoff.sh; stage times in
+# build/signoff_run/times.txt)
+SIGNOFF_CORES ?= 10
+signoff:
+	NUM_CORES=$(SIGNOFF_CORES) flow/signoff.sh

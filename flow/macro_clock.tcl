@@ -1,8 +1,11 @@
 # Register file clock pins onto the register tree
 
 # Aim each macro clock at the domain's mean flop arrival at FF less MACRO_ADVANCE (ps), within MACRO_CLOCK_REACH (um).
+# Each macro's buffer is fed by a tap buffer that stands beside the chosen tree net's driver, so that a far source
+# (the burst macros at the east edge, whose nearby tree nets all arrive late: trial t3, runs/r09) loads its net with
+# one buffer input and not with the wire.
 set advance_target [expr {[info exists ::env(MACRO_ADVANCE)] ? $::env(MACRO_ADVANCE) : 55}]
-set reach [expr {[info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 80}]
+set reach [expr {[info exists ::env(MACRO_CLOCK_REACH)] ? $::env(MACRO_CLOCK_REACH) : 250}]
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set ::macro_clock_dbu $dbu
@@ -79,7 +82,7 @@ proc pick_source {candidates px py target bias} {
         if {$distance > $reach} {
             continue
         }
-        set error [expr {abs($latency + 0.4 * $distance + $bias - $target)}]
+        set error [expr {abs($latency + 0.4 * $distance + $bias - $target) + 0.02 * $distance}]
         if {$error < $best_error} {
             set best_error $error
             set best [list $output $latency $distance]
@@ -91,6 +94,7 @@ proc pick_source {candidates px py target bias} {
 # Give each macro its own buffer beside its clock pins, because each pin loads the net with 25 fF
 set macro_state [dict create]
 set buffer_cell BUFx12f_ASAP7_75t_L
+set tap_cell BUFx4_ASAP7_75t_L
 set count 0
 dict for {inst_name pins} $macro_pins {
     set inst [$block findInst $inst_name]
@@ -146,13 +150,21 @@ dict for {inst_name pins} $macro_pins {
     }
 
     set target [expr {$mean - $advance_target}]
-    set best [pick_source $candidates $px $py $target 15.0]
+    set best [pick_source $candidates $px $py $target 20.0]
     if {$best eq ""} {
         error "no tree buffer within $reach um of $inst_name"
     }
     lassign $best output latency distance
-    [$buffer findITerm A] connect [$output getNet]
-    dict set macro_state $inst_name [list $buffer $candidates $px $py $target $latency $distance]
+    set tap [odb::dbInst_create $block [[ord::get_db] findMaster $tap_cell] macro_clock_tap_$count]
+    lassign [$output getAvgXY] found sx sy
+    $tap setLocation $sx $sy
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block macro_clock_tap_$count]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$buffer findITerm A] connect $tap_net
+    [$tap findITerm A] connect [$output getNet]
+    dict set macro_state $inst_name [list $tap $candidates $px $py $target $latency $distance]
     puts [format "%s fed from %s (%.1f ps at FF, %.0f um away), target %.1f ps, domain mean %.1f ps over %d flops" \
         $inst_name [[$output getNet] getName] $latency $distance $target $mean $timed]
     incr count
@@ -163,7 +175,7 @@ estimate_parasitics -placement
 sta::worst_slack -max
 set moved 0
 dict for {inst_name state} $macro_state {
-    lassign $state buffer candidates px py target latency distance
+    lassign $state tap candidates px py target latency distance
     set arrival [fast_latency $inst_name/[lindex [dict get $macro_pins $inst_name] 0]]
     if {$arrival eq ""} {
         error "no clock arrives at $inst_name"
@@ -174,10 +186,12 @@ dict for {inst_name state} $macro_state {
     set bias [expr {$arrival - $latency - 0.4 * $distance}]
     set best [pick_source $candidates $px $py $target $bias]
     lassign $best output latency distance
-    set input [$buffer findITerm A]
+    set input [$tap findITerm A]
     if {[$output getNet] ne [$input getNet]} {
         $input disconnect
         $input connect [$output getNet]
+        lassign [$output getAvgXY] found sx sy
+        $tap setLocation $sx $sy
         incr moved
         puts [format "%s arrived at %.1f ps, moved to %s (%.1f ps at FF, %.0f um away)" $inst_name $arrival \
             [[$output getNet] getName] $latency $distance]

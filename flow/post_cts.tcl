@@ -5,6 +5,9 @@
 set ::clock_tree_built 1
 read_sdc $::env(SCRX_SDC)
 
+# Balance the gated branches, the leaf clusters and the port registers (flow/clock_balance.tcl)
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # Hang the register files' clock pins back on the tree
 if {[info exists ::macro_clock_pins]} {
     source [file join [file dirname [info script]] macro_clock.tcl]

@@ -146,8 +146,17 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     # Drive scan_out from the tail through a gate on scan_en, so that the port stays low in functional mode as
     # the RTL has it, and give the port a buffer of its own unless the flow has added one
+    # The gate stands beside the port buffer, so that the long wire from the tail is the gate's input, which repair
+    # may buffer, and not its output, whose only load is the kept port buffer (run c1 stopped there, RSZ-3006)
     set gate [odb::dbInst_create $block $scan_out_gate scan_out_gate_$chain]
-    lassign [[lindex $order end 0] getLocation] gate_x gate_y
+    if {[$sink getName] eq "scan_out\[$chain\]"} {
+        set box [$sink getBBox]
+        set core [$block getCoreArea]
+        set gate_x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - 2000)}]
+        set gate_y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 2000)}]
+    } else {
+        lassign [[$sink getInst] getLocation] gate_x gate_y
+    }
     $gate setLocation $gate_x $gate_y
     $gate setPlacementStatus PLACED
     set gated_net [odb::dbNet_create $block scan_out_gated_$chain]

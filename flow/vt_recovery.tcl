@@ -121,17 +121,19 @@ proc is_standard {master} {
     return [expr {[lsearch -exact {CORE CORE_TIEHIGH CORE_TIELOW} [$master getType]] >= 0}]
 }
 
-proc flavour_counts {} {
+proc flavour_counts {{what count}} {
     set counts [dict create SL 0 L 0 R 0 other 0]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
         if {![is_standard $master]} {
             continue
         }
+        set amount [expr {$what eq "area" ? double([$master getWidth]) * [$master getHeight] / $dbu / $dbu : 1}]
         if {[regexp {_ASAP7_75t_(L|SL|R)$} [$master getName] -> vt]} {
-            dict incr counts $vt
+            dict set counts $vt [expr {[dict get $counts $vt] + $amount}]
         } else {
-            dict incr counts other
+            dict set counts other [expr {[dict get $counts other] + $amount}]
         }
     }
     return $counts
@@ -143,8 +145,10 @@ proc share {counts vt} {
 
 proc report_state {label} {
     set counts [flavour_counts]
+    set areas [flavour_counts area]
     foreach {vt name} {SL SLVT L LVT R RVT} {
-        puts [format "%s %-4s %6d cells %6.2f%%" $label $name [dict get $counts $vt] [share $counts $vt]]
+        puts [format "%s %-4s %6d cells %6.2f%%, %9.2f um2 %6.2f%% of standard-cell area" $label $name \
+            [dict get $counts $vt] [share $counts $vt] [dict get $areas $vt] [share $areas $vt]]
     }
     foreach corner {slow fast typ} {
         puts [format "%s corner %-4s setup WNS %7.2f ps TNS %9.2f ps, hold WNS %7.2f ps TNS %9.2f ps" $label $corner \
@@ -153,10 +157,26 @@ proc report_state {label} {
     }
     if {[catch {sta::design_power [sta::find_scene typ]} power]} {
         puts "$label leakage at TT not measured: $power"
-    } else {
-        puts [format "%s leakage at TT %.4f mW, total power %.2f mW" $label [expr {[lindex $power 2] * 1e3}] \
-            [expr {[lindex $power 3] * 1e3}]]
+        return
     }
+    puts [format "%s leakage at TT %.4f mW, total power %.2f mW" $label [expr {[lindex $power 2] * 1e3}] \
+        [expr {[lindex $power 3] * 1e3}]]
+    # The register files have one typical view, read at every corner, so their share of the leakage is an estimate
+    set macro_leakage 0.0
+    set macros 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        if {[catch {sta::instance_power [sta::find_instance [$inst getName]] [sta::find_scene typ]} inst_power]} {
+            puts "$label leakage of [$inst getName] not measured: $inst_power"
+            return
+        }
+        set macro_leakage [expr {$macro_leakage + [lindex $inst_power 2]}]
+        incr macros
+    }
+    puts [format "%s leakage at TT of the %d register files (typical-only view, an estimate) %.4f mW, standard cells %.4f mW" \
+        $label $macros [expr {$macro_leakage * 1e3}] [expr {([lindex $power 2] - $macro_leakage) * 1e3}]]
 }
 
 # Report the starting point

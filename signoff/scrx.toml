@@ -61,3 +61,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after floorplan and placement"
+
+# Feed points of the supplies: the chip's 16 um bumps stand on the block's M9 straps, each rail's at about 54 um by
+# 50 um, VDD and VSS interleaved (doc/integration.rst). Each bump feeds its strap at three points under the pad.
+[power]
+sources.VDD = [["M9", 28.96, 24.00], ["M9", 28.96, 30.00], ["M9", 28.96, 36.00], ["M9", 28.96, 74.00], ["M9", 28.96, 80.00], ["M9", 28.96, 86.00], ["M9", 28.96, 124.00], ["M9", 28.96, 130.00], ["M9", 28.96, 136.00], ["M9", 82.96, 24.00], ["M9", 82.96, 30.00], ["M9", 82.96, 36.00], ["M9", 82.96, 74.00], ["M9", 82.96, 80.00], ["M9", 82.96, 86.00], ["M9", 82.96, 124.00], ["M9", 82.96, 130.00], ["M9", 82.96, 136.00], ["M9", 136.96, 24.00], ["M9", 136.96, 30.00], ["M9", 136.96, 36.00], ["M9", 136.96, 74.00], ["M9", 136.96, 80.00], ["M9", 136.96, 86.00], ["M9", 136.96, 124.00], ["M9", 136.96, 130.00], ["M9", 136.96, 136.00], ["M9", 190.96, 24.00], ["M9", 190.96, 30.00], ["M9", 190.96, 36.00], ["M9", 190.96, 74.00], ["M9", 190.96, 80.00], ["M9", 190.96, 86.00], ["M9", 190.96, 124.00], ["M9", 190.96, 130.00], ["M9", 190.96, 136.00]]
+sources.VSS = [["M9", 58.16, 49.00], ["M9", 58.16, 55.00], ["M9", 58.16, 61.00], ["M9", 58.16, 99.00], ["M9", 58.16, 105.00], ["M9", 58.16, 111.00], ["M9", 58.16, 144.00], ["M9", 58.16, 150.00], ["M9", 58.16, 156.00], ["M9", 112.16, 49.00], ["M9", 112.16, 55.00], ["M9", 112.16, 61.00], ["M9", 112.16, 99.00], ["M9", 112.16, 105.00], ["M9", 112.16, 111.00], ["M9", 112.16, 144.00], ["M9", 112.16, 150.00], ["M9", 112.16, 156.00], ["M9", 166.16, 49.00], ["M9", 166.16, 55.00], ["M9", 166.16, 61.00], ["M9", 166.16, 99.00], ["M9", 166.16, 105.00], ["M9", 166.16, 111.00], ["M9", 166.16, 144.00], ["M9", 166.16, 150.00], ["M9", 166.16, 156.00], ["M9", 220.16, 49.00], ["M9", 220.16, 55.00], ["M9", 220.16, 61.00], ["M9", 220.16, 99.00], ["M9", 220.16, 105.00], ["M9", 220.16, 111.00], ["M9", 220.16, 144.00], ["M9", 220.16, 150.00], ["M9", 220.16, 156.00]]

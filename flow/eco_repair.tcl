@@ -1,0 +1,11 @@
+# ECO edit: repair the last setup and hold misses on the extracted parasitics
+#
+# ECO_HOLD_ONLY=1 repairs hold alone (the small patch on which the ECO's routing is first shown).
+# New nets have no extracted parasitics until the route, so the margins cover what the router adds.
+
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
+if {!([info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY))} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
