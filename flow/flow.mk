@@ -25,7 +25,7 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
 	skew_report vt_trial cases flow_clean eco handoff signoff mode_report vt_eco \
-	ci_func ci_shift ci_floorplan ci_scan ci_early
+	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -55,11 +55,13 @@ route: cts
 gds: route
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
 
-# Run through global placement, then hold the result to its constraints and floorplan. The five checks read the same
-# database and run side by side.
+# Run through global placement, then hold the result to its constraints and floorplan. Global placement skips its
+# timing- and routability-driven passes here, which took 10 of its 14 minutes in CI and move cells without changing
+# what these checks judge. The five checks read the same database and run side by side.
 CI_DB = $(abspath $(FLOW_RESULTS))/3_3_place_gp.odb
 ci: floorplan
-	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0 \
+		do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(MAKE) --no-print-directory -j 5 --output-sync=target ci_func ci_shift ci_floorplan ci_scan ci_early
 
 ci_func:
@@ -181,6 +183,14 @@ handoff:
 		HANDOFF_SDC=$(CURDIR)/constraints/shift.sdc HANDOFF_OUTPUT=$(abspath $(HANDOFF_DIR))/scrx_shift.sdc \
 		RUN_LOG_NAME_STEM=handoff_shift run
 	tclsh flow/handoff_manifest.tcl $(HANDOFF_DIR) $(abspath $(HANDOFF_DB)) $(abspath $(HANDOFF_GDS)) $(HANDOFF_TEST)
+	$(MAKE) --no-print-directory handoff_readback HANDOFF_DIR=$(HANDOFF_DIR)
+
+# Read the LEF and each Liberty model back as a macro of an otherwise empty top
+handoff_readback:
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_readback.tcl HANDOFF_LIB=$(abspath $(HANDOFF_DIR))/scrx_ss.lib \
+		HANDOFF_WORK=$(abspath $(HANDOFF_DIR))/work/readback_ss RUN_LOG_NAME_STEM=handoff_readback_ss run
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_readback.tcl HANDOFF_LIB=$(abspath $(HANDOFF_DIR))/scrx_ff.lib \
+		HANDOFF_WORK=$(abspath $(HANDOFF_DIR))/work/readback_ff RUN_LOG_NAME_STEM=handoff_readback_ff run
 
 # Repair a routed run's last misses into a run of its own, then fill and stream it (flow/eco.tcl with the edits of
 # ECO_EDIT). It reads the routed run ECO_FROM and builds nothing there.
