@@ -235,6 +235,13 @@ a macro input must then take at least 55 + 8 - 40 = 23 ps. An LVT flop's clock-t
 load (kit), which leaves only a few picoseconds after the clock-path derate, so hold buffers are budgeted in the pin
 channels. Hold is judged at FF.
 
+The flow repairs hold with a margin of 15 ps. Run t2 repaired with 10 ps and came out of detailed routing 2.4 ps short
+at FF, so routing took 12.4 ps of margin there, and 15 ps covers that loss with a little to spare. The margin costs
+hold buffers: run c1 needed 4,506 after the tree and 369 at global route with 15 ps, where trial t3 needed 3,825 and
+443 with 10 ps. Most go on scan paths, whose data is a flop's QN wired straight to the next flop's SI, and the
+chains' neighbours see little skew (run c1 after the tree: 12,214 of 12,336 chain neighbours within 10 ps of each
+other at FF, 715 neighbours across two clock gates).
+
 Clock tree
 ----------
 
@@ -244,9 +251,14 @@ south-east corner, are about 200 um of route from the entry.
 
 * The tree uses LVT buffers only. The Vt recovery ECO leaves it alone.
 * Clock wires are estimated on M5 before and during tree synthesis.
-* The lane gates stand at the roots of their lanes, and the equalizer gate in the centre. The gated subtrees are
-  balanced with the rest of the tree.
-* The macros' clock pins are taken off the tree ahead of the flops around them, by the advance above.
+* The lane gates stand at the roots of their lanes, and the equalizer gate in the centre. The stock builder makes the
+  tree, and ``flow/clock_balance.tcl`` then balances it: it delays a gated branch that arrives early against the
+  ungated registers, every leaf cluster that arrives half a buffer stage or more before the 95th percentile of the
+  flops' arrivals, and every port register more than 30 ps before the latest one, each by whole ``BUFx2`` stages
+  (about 24 ps at SS) ahead of the gate, leaf buffer or flop.
+* The macros' clock pins are taken off the tree before it is built. Afterwards each macro gets a ``BUFx12f`` beside its
+  pins, fed by a tap buffer beside the tree net whose arrival, with the wire between them, puts the macro the advance
+  above ahead of its domain's flops. The burst macros at the east edge take an early net near the root that way.
 * Register skew stays within 30 ps at SS (plan), and the port registers stay within 30 ps of the mean arrival, from
   which the port budgets count.
 * Clock-pin slew is at most 60 ps at the typical corner (target).

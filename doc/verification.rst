@@ -92,7 +92,7 @@ clock advance at SS and FF, by top-level instance and with each clock gate, on e
 is routed. Both were seen failing on bad inputs: the floorplan check on a keep-out widened to 40 um, and the skew
 report on every run so far.
 
-``flow/vt_recovery.tcl`` (``make vt_trial``) leaves XOR, XNOR and half-adder cells at their flavour, because with three
+``flow/vt_recovery.tcl`` (``make vt_eco``) leaves XOR, XNOR and half-adder cells at their flavour, because with three
 corners loaded their RVT views miss an arc that only the FF library has, so hold at FF could read better than it is.
 ``flow/eco.tcl`` (``make eco``) repairs a routed database. It reads the extracted parasitics once for each corner,
 since one read leaves the fast corner's hold off, and its figures matched sign-off's on run t2 (-14.72 ps setup,

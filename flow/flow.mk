@@ -24,7 +24,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/scrx/base
 FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
-	skew_report vt_trial cases flow_clean eco handoff signoff mode_report vt_eco \
+	skew_report cases flow_clean eco handoff signoff mode_report vt_eco \
 	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback
 
 synth:
@@ -132,14 +132,8 @@ mode_report:
 		MODES_REPORT=$(abspath $(MODES_DIR))/func_ff.txt RUN_LOG_NAME_STEM=modes_func_ff run
 	cat $(MODES_DIR)/func_ss.txt $(MODES_DIR)/func_ff.txt
 
-# Move cells with setup slack at SS to RVT on a copy of a closed database
-VT_OUTPUT     ?= build/vt_trial/scrx_vt.odb
+# Targets of the Vt recovery (make vt_eco)
 VT_TARGET_RVT ?= 35
-VT_LOG        ?= vt_recovery
-vt_trial:
-	$(ORFS) ASAP7_USE_VT="LVT SLVT RVT" RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl VT_DB=$(abspath $(VT_DB)) \
-		VT_OUTPUT=$(abspath $(VT_OUTPUT)) VT_TARGET_RVT=$(VT_TARGET_RVT) VT_MAX_SLVT=$(VT_MAX_SLVT) \
-		RUN_LOG_NAME_STEM=$(VT_LOG) run
 
 # Bench cases from the reference model
 cases:
@@ -231,7 +225,8 @@ vt_eco:
 	cp $(VT_FROM_RESULTS)/1_2_yosys.v $(VT_FROM_RESULTS)/*.txt $(VT_FROM_RESULTS)/mem.json $(VT_RESULTS)/
 	cp $(VT_FROM_RESULTS)/5_route.sdc $(VT_FROM_RESULTS)/6_1_fill.sdc $(VT_RESULTS)/
 	$(VT_ORFS) RUN_SCRIPT=$(CURDIR)/flow/vt_recovery.tcl VT_DB=$(abspath $(VT_FROM_RESULTS))/6_final.odb \
-		VT_OUTPUT=$(abspath $(VT_RESULTS))/6_1_fill.odb VT_TARGET_RVT=$(VT_TARGET_RVT) VT_MAX_SLVT=$(VT_MAX_SLVT) \
+		VT_OUTPUT=$(abspath $(VT_RESULTS))/6_1_fill.odb VT_SPEF=$(abspath $(VT_FROM_RESULTS))/6_final.spef \
+		VT_TARGET_RVT=$(VT_TARGET_RVT) VT_MAX_SLVT=$(VT_MAX_SLVT) \
 		RUN_LOG_NAME_STEM=6_0_vt_recovery run
 	$(VT_ORFS) do-6_final.sdc do-6_report
 	$(VT_ORFS) do-gds

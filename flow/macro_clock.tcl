@@ -159,7 +159,7 @@ dict for {inst_name pins} $macro_pins {
     lassign [$output getAvgXY] found sx sy
     $tap setLocation $sx $sy
     $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block macro_clock_tap_$count]
+    set tap_net [odb::dbNet_create $block macro_clock_tap_net_$count]
     $tap_net setSigType CLOCK
     [$tap findITerm Y] connect $tap_net
     [$buffer findITerm A] connect $tap_net

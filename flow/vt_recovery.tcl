@@ -90,20 +90,22 @@ if {$parasitics eq "auto"} {
         }
     }
 }
-set spef_file [file rootname $out_file].spef
-set extracted 0
+# A routed database is timed on its own run's SPEF, since extract_parasitics drops the router's patches from the
+# database that this script writes, and the swap changes no wire
+set start_spef [setting VT_SPEF ""]
+if {$parasitics eq "extract"} {
+    if {$start_spef eq "" || ![file isfile $start_spef]} {
+        fail "a routed database needs VT_SPEF, the extracted parasitics of its own run"
+    }
+    set spef_file $start_spef
+}
 proc annotate_parasitics {} {
-    upvar #0 parasitics parasitics spef_file spef_file extracted extracted
+    upvar #0 parasitics parasitics spef_file spef_file
     switch $parasitics {
         extract {
-            if {!$extracted} {
-                define_process_corner -ext_model_index 0 X
-                extract_parasitics -ext_model_file [setting RCX_RULES $::env(PLATFORM_DIR)/rcx_patterns.rules]
-                file mkdir [file dirname $spef_file]
-                write_spef $spef_file
-                set extracted 1
+            foreach corner {slow fast typ} {
+                read_spef -corner $corner $spef_file
             }
-            read_spef $spef_file
         }
         global_routing {
             estimate_parasitics -global_routing

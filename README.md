@@ -73,7 +73,7 @@ Every known miss is listed in `signoff/pending`, and `doc/verification.rst` list
 | `make eco` | The ECO stage on the routed database, into `build/flow_eco`, then fill and GDS (stopped in detailed routing on run t2, `runs/r11_t2e_eco.rst`) |
 | `make signoff` | `signoff run signoff/scrx.toml` in full on the routed run (`-D run=flow_eco` for the ECO run) |
 | `make handoff HANDOFF_DB=...` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of a routed database into `build/handoff` |
-| `make vt_trial VT_DB=...` | Trial Vt recovery to RVT on a copy of a routed database |
+| `make vt_eco VT_FROM=...` | The Vt recovery ECO on a copy of a closed run, into `build/flow_vt`, with its final report, GDS and timing of func at SS and FF |
 | `make latency`, `make vt_report`, `make skew_report`, `make scan_sim`, `make xcheck`, `make check_floorplan` | The project's own measurements of targets that sign-off does not measure |
 
 Run t2's detailed routing was run with `NUM_CORES=10`, and its other stages with 6. Runs repeat exactly only at the
