@@ -75,6 +75,20 @@ It runs at 1.0 GHz in functional mode and at 100 MHz for scan shift. The block i
 uncertainty and 8 ps of hold uncertainty on ``clk``, so the jitter of the clock that you deliver must fit within those
 figures.
 
+The block's own tree takes the clock from the pin to its registers. Balance your tree to the mean arrival at the
+block's registers, from which every port budget counts:
+
+======  ====================================  ==============================
+Corner  Mean clock arrival at the registers    Spread of the port registers
+======  ====================================  ==============================
+SS      325.5 ps                              within 24.5 ps of the mean
+TT      247.3 ps                              within 50 ps (sign-off limit)
+FF      203.1 ps                              within 50 ps (sign-off limit)
+======  ====================================  ==============================
+
+These are sign-off's figures for run c1, with the clock pin driven by a ``BUFx4_ASAP7_75t_L``. The Liberty models of the
+hand-off set carry the same tree as clock-tree-path arcs, which your timer applies when the clock is propagated.
+
 ``rst_n`` is synchronous to ``clk`` and active low. It is timed like a configuration input, so if your reset source is
 asynchronous you must synchronize it to ``clk`` before the pin. Hold ``rst_n`` low for at least two cycles. The block
 registers ``rst_n`` at the pin, drops ``cfg_tready`` in the cycle after it first samples ``rst_n`` low, and resets the
@@ -187,17 +201,31 @@ not hold for it, and it must be measured again with your points.
 Scan
 ----
 
-The block has 16 scan chains of mux-D flops, from ``scan_in[i]`` to ``scan_out[i]``, whose lengths differ by at most
-one flop. Drive ``scan_en`` high to shift, at up to 100 MHz with the budgets in the table above. Every clock gate
-opens while ``scan_en`` is high, so every flop shifts. The chains invert, because ASAP7 scan flops give only a QN
-output. A bit is inverted at every flop that it passes, so your patterns must follow the order and length of each
-chain, which the flow reports after stitching.
+The block has 16 scan chains of mux-D flops, from ``scan_in[i]`` to ``scan_out[i]``, of 772 flops each. Drive
+``scan_en`` high to shift, at up to 100 MHz with the budgets in the table above. Every clock gate opens while
+``scan_en`` is high, so every flop shifts. The chains invert, because ASAP7 scan flops give only a QN output. A bit is
+inverted at every flop that it passes, so your patterns must follow the order and length of each chain, which the flow
+reports after stitching.
+
+``scan_en`` reaches 12,373 pins (every scan flop's SE and the clock gates' SE) through a buffer tree. Sign-off holds it
+constant in both modes, so the tree is timed in neither, and it was measured on its own (``make mode_report``, run c1,
+extracted):
+
+======  ===========================  ================  ==============================
+Corner  Insertion delay (latest pin)  Slew at the pins  Latest pin
+======  ===========================  ================  ==============================
+SS      2,984 ps                     258 ps            ``u_eq_gate/u_cell/SE``
+FF      1,782 ps                     206 ps            ``u_eq_gate/u_cell/SE``
+======  ===========================  ================  ==============================
+
+``scan_en`` must therefore be stable at the pin at least 3.1 ns before the edge of ``clk`` at which the block captures,
+and before the first shift edge after a capture. At 100 MHz that leaves the test controller the 3.0 ns of the table
+above with margin.
 
 In functional mode hold ``scan_en`` at 0. The block is timed with it constant, ``scan_in`` is then ignored, and
-``scan_out`` is held low, because each chain's last flop reaches its port through a gate on ``scan_en``. Run t2
-predates that gate, and its ``scan_out`` shows the last flop of each chain. Reset
-the block after any scan operation before you use it again, because shifting leaves every flop in an arbitrary
-state.
+``scan_out`` is held low, because each chain's last flop reaches its port through a gate on ``scan_en`` beside a port
+buffer of its own. Reset the block after any scan operation before you use it again, because shifting leaves every
+flop in an arbitrary state.
 
 Hand-off views
 --------------

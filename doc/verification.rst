@@ -90,7 +90,14 @@ the check decodes each wire segment by segment. It can't read the offsets of the
 is taken as its point widened by 0.1 um. ``flow/report_skew.tcl`` gives register skew, insertion delay and the macros'
 clock advance at SS and FF, by top-level instance and with each clock gate, on extracted parasitics once the database
 is routed. Both were seen failing on bad inputs: the floorplan check on a keep-out widened to 40 um, and the skew
-report on every run so far.
+report on every run so far. The utilization band fails on both sides since run c1: the routed band of 51 to 57% was
+seen failing on run c1's placed database (49.4%).
+
+``make mode_report`` times ``func`` at SS and FF, one corner a session, and the scan enable's tree, which sign-off holds
+constant. It uses the flow's nominal RC, where sign-off takes maximum RC at SS and minimum RC at FF, so it can differ
+from sign-off where wires dominate a path (run c1: hold into the burst macros' read-data registers -26.2 ps here at
+SS, +31.6 ps in sign-off). It leaves ``shift`` to sign-off, because with ``scan_en`` held at 1 OpenSTA passes no clock
+edge through the clock gates and leaves the gated registers untimed.
 
 ``flow/vt_recovery.tcl`` (``make vt_eco``) leaves XOR, XNOR and half-adder cells at their flavour, because with three
 corners loaded their RVT views miss an arc that only the FF library has, so hold at FF could read better than it is.

@@ -6,6 +6,8 @@
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5}]
 if {!([info exists ::env(ECO_HOLD_ONLY)] && $::env(ECO_HOLD_ONLY))} {
+    # Slew, capacitance and fanout first (run c1: one BUFx10 drove 101 loads at 324 ps of slew at FF)
+    repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $setup_margin
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

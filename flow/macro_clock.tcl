@@ -119,10 +119,29 @@ dict for {inst_name pins} $macro_pins {
     }
     set mean [expr {$total / $timed}]
 
-    # Take only the tree's own nets, which the builder names clknet*
+    # Take only the tree's own nets (clknet*) that lead to the domain's flops. A net of the clock gates' tree stands
+    # ahead of the delay buffers that the builder puts on the register tree, so a macro fed from it leads its flops
+    # by far more at SS than at FF (run c1: burst macros 209 ps ahead at SS, read-data hold -26 ps).
+    set ancestors [dict create]
+    foreach sink $sinks {
+        set net [$sink getNet]
+        while {$net ne "NULL" && ![dict exists $ancestors [$net getName]]} {
+            dict set ancestors [$net getName] 1
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![regexp {^(BUF|INV|CKINV|HB)} [[[$driver getInst] getMaster] getName]]} {
+                break
+            }
+            set net "NULL"
+            foreach input [[$driver getInst] getITerms] {
+                if {[$input isInputSignal]} {
+                    set net [$input getNet]
+                }
+            }
+        }
+    }
     set candidates {}
     foreach output $buffers {
-        if {![string match clknet* [[$output getNet] getName]]} {
+        if {![string match clknet* [[$output getNet] getName]] || ![dict exists $ancestors [[$output getNet] getName]]} {
             continue
         }
         set latency [fast_latency [[$output getInst] getName]/[[$output getMTerm] getName]]

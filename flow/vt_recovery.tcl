@@ -209,6 +209,8 @@ foreach net [sta::find_all_clk_nets] {
     dict set clock_nets [$net getId] 1
 }
 set candidates [dict create]
+set slew_guard [setting VT_SLEW_GUARD 250]
+set steep_count 0
 set total 0
 set rvt 0
 set clocked 0
@@ -248,10 +250,22 @@ foreach inst [$block getInsts] {
         incr clocked
         continue
     }
+    # Leave a driver whose slew is already near the limit, since its RVT twin drives more weakly
+    set steep 0
+    foreach pin $outputs {
+        set slew [get_property $pin slew_max]
+        if {[string is double -strict $slew] && $slew > $slew_guard} {
+            set steep 1
+        }
+    }
+    if {$steep} {
+        incr steep_count
+        continue
+    }
     dict set candidates [$inst getName] [list [$master getName] ${stem}R $outputs]
 }
 set goal [expr {int(ceil($target_pct / 100.0 * $total))}]
-puts "$clocked cells on the clock network and $kept XOR, XNOR and half adder cells left alone"
+puts "$clocked cells on the clock network, $kept XOR, XNOR and half adder cells and $steep_count drivers over $slew_guard ps of slew left alone"
 puts "[dict size $candidates] cells can move to RVT, $rvt of $total are RVT, $goal needed ([elapsed])"
 
 proc timing_met {} {
