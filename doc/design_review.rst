@@ -44,8 +44,9 @@ Bench runs are runs of the top-level testbench, named by their ``test`` argument
      - High
      - The first outline is about 165 x 118 um. Utilization is counted on the routed design, and the outline is
        resized from a placed and repaired run with scan and the tree, then fixed at RTL freeze.
-     - Floorplan check in CI (``flow/check_floorplan.tcl``), and the same check on the routed database of run t2:
-       62.7% routed against 58.5% placed, and the outline that 54% needs (``runs/r08_t2_routed.rst``)
+     - Floorplan check in CI (``flow/check_floorplan.tcl``), and the same check on the routed databases: run t2,
+       62.7% routed against 58.5% placed (``runs/r08_t2_routed.rst``); run c1 on the fixed outline, 52.0% routed
+       against 49.4% placed (``runs/r13_c1_closure.rst``)
    * - R5
      - Bursts are read out after the boundary, but their tags came from the live channel state. A valid slot 5 burst
        read after a hop left with slot 1 and the fill flag. A newly active channel could send a stale buffer, and the
@@ -87,7 +88,9 @@ Bench runs are runs of the top-level testbench, named by their ``test`` argument
        judged at FF.
      - Sign-off hold at FF in both modes (``runs/r08_t2_routed.rst``) and ``flow/report_skew.tcl``, which fails on
        the routed run t2 (macros 5.5 ps ahead of the flop mean at FF) and shows the tap macros 48 to 69 ps ahead of
-       their flops in tree trial t3 (``runs/r09_t3_tree.rst``)
+       their flops in tree trial t3 (``runs/r09_t3_tree.rst``). On run c1 the macros lead the flop mean by 37.4 ps
+       at FF after routing, and sign-off's hold at FF misses by 4.3 ps on one scan input, not at a macro
+       (``runs/r13_c1_closure.rst``)
    * - R11
      - The 50 ps freeze gate was read with ideal clocks, without 30 ps of skew and the clock-path derate. A path that
        passed the gate could fail by about 105 ps after the tree.

@@ -2,9 +2,10 @@ Closure run c1 on the fixed outline
 ===================================
 
 Run c1 (``build/flow_c1``) is the first full pass on the fixed outline: the RTL of commit ``f61ab84`` (the frozen RTL
-with each lane's and the equalizer's registered copy of the frame phase), the flow of commit ``08796be`` (the tree
+with each lane's and the equalizer's registered copy of the frame phase), the flow of commit ``d141fbb`` (the tree
 of trial t3, the balancing of ``flow/clock_balance.tcl``, the gated scan outputs, a hold margin of 15 ps), a core of
-220.536 x 157.68 um. Every stage ran on 10 threads except detailed routing, which ran on 14.
+220.536 x 157.68 um. Its tree step ran the balancing script as it stood before its last edit in that commit, which
+only dropped an unused ``-net`` argument of ``insert_buffer`` (the run's log shows the warnings it gave). Every stage ran on 10 threads except detailed routing, which ran on 14.
 
 Placement
 ---------

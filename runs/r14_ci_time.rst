@@ -29,5 +29,6 @@ the full flow keeps both. On run c1's floorplan (``build/ci_try``, four threads)
    PASS  constrained  19 of 19 items passed, 217 s
    PASS  sdc          20 of 20 items passed, 217 s
 
-That gives about 21 minutes for the whole CI run, with synthesis the largest part left. Synthesis runs ABC once for
+The next CI run, on a clean clone of commit ``d513f99``, took 21.7 minutes (6 passed, 0 failed), with the closure
+run's sign-off and Vt ECO sharing the machine; synthesis is now the largest part. Synthesis runs ABC once for
 each instance of the lanes and equalizer groups, since the hierarchy is uniquified; that was not changed.

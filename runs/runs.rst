@@ -21,6 +21,12 @@ t3      fc939cb  tree (trial)       +0.111 / 0        +10.0        -         -  
 t3      fc939cb  global route       +0.071 / 0        +10.0        0         -         -        -
 t4      86a6744  synthesis          -                 -            -         -         113.4k   15,739 (synthesis)
 t2e     d9d4efd  ECO (stopped)      -14.7 / -26.3     -2.4         -         >1.0M     -        -
+t2h     d141fbb  ECO trial (stop)   -14.7 / -26.3     -2.4         -         0 at 20%  -        -
+c1      d141fbb  placement          -41.1 / -         -            -         -         112.0k   16,719 (49.4%)
+c1      d141fbb  tree               +0.222 / 0        +15.0        -         -         -        -
+c1      d141fbb  global route       +0.017 / 0        +15.0        0         -         119.3k   -
+c1      d141fbb  routed, sign-off   +15.8 / 0         -4.3         0         0         123.5k   16,117 (52.0%)
+c1 ECO  d513f99  ECO (stopped)      +15.8 / 0         -4.3         -         0.97M     -        -
 ======  =======  =================  ================  ===========  ========  ========  =======  ===================
 
 Records of the runs that decided something:
@@ -36,3 +42,6 @@ Records of the runs that decided something:
 * ``r09_t3_tree.rst``: the register files hung on the register tree, which halves the hold buffers.
 * ``r10_vt_trial_routed.rst``: 35% RVT reached on the routed database with timing no worse.
 * ``r11_t2e_eco.rst``: the ECO on run t2's routed database, stopped in its detailed route.
+* ``r12_balance_and_eco_trials.rst``: the tree balancing tried on trial t3, and the rebuilt ECO stage on a small patch.
+* ``r13_c1_closure.rst``: the closure run on the fixed outline, its timing sign-off and the repair ECO on it.
+* ``r14_ci_time.rst``: where the CI time goes, and the cut in its global placement.
