@@ -249,9 +249,15 @@ View              Content
 
 Each Liberty model is written in a session of its own with only that corner's libraries loaded, because with both
 corners loaded the fast model takes the slow clock-to-output and hides hold misses at the top. The models come from
-``constraints/views.sdc``, which leaves the clock port undriven, because a driver there is added to every arc (43 ps on
-this block). The models are nominal: they carry no OCV derate and no port load, so apply your own derates at the top.
-On run t2's routed database the clock to ``out_tvalid`` reads 514.8 ps at SS and 322.6 ps at FF.
+``constraints/views.sdc``, which leaves the clock port undriven, because a driver there is added to every arc. The
+models are nominal: they carry no OCV derate and no port load, so apply your own derates at the top. They carry the
+block's tree as clock-tree-path arcs, so time them with a propagated clock.
+
+``make handoff`` reads the LEF and each model back into an otherwise empty top as a check. On the views of run vt
+(``runs/r16_handoff_views.rst``) the LEF gives a 224.856 x 162.0 um block with 177 pins, every one of its 175 signal
+pins is in both models, the clock reaches ``out_tvalid`` in 449.6 ps at SS and 269.1 ps at FF, and an input launched
+at zero clock latency misses hold by up to 232 ps at SS. That last figure is the block's own latency, so your tree
+must deliver the clock to the neighbouring registers at the block's mean arrival (see "Clock and reset").
 
 The SRAM macros have a typical view only, and the block's timing derates them by 10%. Figures in the Liberty models
 that pass through a macro are estimates for that reason. Before you use the views, read the table of targets and

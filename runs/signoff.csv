@@ -1,13 +1,14 @@
 name,figure,value
 scrx,bench_burst_interval_cycles,512
-scrx,cell_area_um2,16665.9
-scrx,core_area_um2,30060.6
-scrx,die_area_um2,31598.4
+scrx,cell_area_um2,15994.9
+scrx,core_area_um2,34774.1
+scrx,die_area_um2,36426.7
 scrx,excepted_endpoints,0
 scrx,exceptions,2
-scrx,hold_slack_ns,-0.002373
+scrx,hold_slack_ns,-0.004257
 scrx,period_ns,1
-scrx,setup_slack_ns,-0.014717
-scrx,synth_cells,117143
-scrx,timed_endpoints,50560
-scrx,wire_length_um,435477
+scrx,power_mw,119.202
+scrx,setup_slack_ns,0.015754
+scrx,synth_cells,113191
+scrx,timed_endpoints,50604
+scrx,wire_length_um,413517

@@ -1,0 +1,53 @@
+Release 1.0
+===========
+
+Release 1.0 of ``scrx`` delivers the block as the Vt recovery ECO of the closure run (run vt on run c1), with its
+hand-off views. Its figures come from run c1, made with the RTL of commit ``f61ab84`` and the flow of commit
+``d141fbb``, and from run vt, made with the flow of commit ``d513f99``. The block is **not signed off**: sign-off reads
+SIGNOFF FAIL on both databases, on the misses below, and every miss stands in ``signoff/pending``.
+
+What is delivered
+-----------------
+
+* The RTL, its testbench, reference model and bench cases, and the constraints of both modes.
+* The flow that rebuilds the closure run from a clean checkout (``make gds``), the Vt recovery ECO (``make vt_eco``)
+  and the whole sign-off (``make signoff``).
+* The hand-off views of the ECO database (``make handoff HANDOFF_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb``):
+  GDS, LEF, Liberty at SS and FF, the netlist with and without supply pins, SPEF and the SDC of each mode. They are
+  built, not kept in the repository. :doc:`integration` says how to use them.
+
+What is closed
+--------------
+
+* Function: the bench passes on the RTL and on the final netlists of both runs, with 100% line and branch coverage,
+  and 29 of 30 and 17 of 20 mutants caught. Equivalence, crossings, structure and the RTL check pass.
+* Timing: setup at SS is met in both modes (+15.8 ps in ``func``), and the clocks check passes in both modes at every
+  corner, with the port registers within 24.5 ps of their mean arrival.
+* Layout: the fixed outline (a core of 220.536 x 157.68 um), the keep-out, signals on M2 to M7, a clean router, and
+  sign-off's routing, grid, macros, placement, drc and lvs checks.
+* The Vt recovery ECO: 35.00% of the cells are RVT and 0.51% SLVT, the ECO changed no placement, wire or clock-tree
+  cell (sign-off ``frozen``), and the standard cells' leakage at TT fell from 0.1346 to 0.1094 mW.
+* The corrected planned size: 113,197 cells synthesized and 123,459 routed, against about 113,000 and 125,000.
+* Power: 118.2 mW on the bench workload at TT after the ECO, with each register file taken at 3 mW.
+
+What is open
+------------
+
+* Hold at FF misses by 0.3 ps in both modes on one path, from ``scan_in[12]`` through a hold buffer that is already
+  RVT, so no Vt swap can mend it. It needs one more hold buffer, and the repair ECO that adds it does not route yet.
+* Slew at FF misses by up to 2.7 ps on the ten loads of one ``BUFx10`` net. The repair ECO's ``repair_design`` adds a
+  buffer there, with the same routing limit.
+* Static IR drop reads 3.29% on VDD and 4.37% on VSS, against 2%, at the south-east burst macro with the bump points
+  that :doc:`integration` assumes. The grid over the burst macros needs more M5 and M6 straps, which takes a rebuild
+  from the floorplan.
+* The repair ECO stage (``make eco``) edits and legalizes as planned, but its detailed route reads close to a million
+  violations after its first fifth (three attempts, ``runs/r11``, ``r12``, ``r13``). The cause is not confirmed.
+* The plan's own clock figures: register skew 50.4 ps at SS against 30 ps, and the latest macro 37.4 ps ahead of the
+  flops at FF against 40 ps. Utilization is 52.0% on the locked outline against 54%.
+* ``make signoff`` was run stage by stage on runs c1 and vt, not yet in one piece from a clean checkout, and it stops
+  at the repair ECO until that routes.
+
+Sign-off's drc reads a sample of windows. On the released database it was run with its default draw and twice more
+with other seeds:
+
+The two extra draws (seeds 2 and 3) were still running at this commit, and this page gives their results once they end.
