@@ -110,5 +110,11 @@ What is not covered
 
 * The scan flops' ATPG coverage is not measured.
 * The shift is simulated at zero delay. Shift timing rests on sign-off's ``shift`` mode.
-* The Liberty models of the hand-off views carry no OCV derate, and the LEF has not been read by a top-level router.
+* The Liberty models of the hand-off views carry no OCV derate. The LEF and both models are read back into an empty
+  top by ``make handoff``, but no top-level router has used the LEF.
+* ``make signoff`` has run stage by stage on runs c1 and vt, not in one piece from a clean checkout, and its repair ECO
+  stage does not route yet.
+* Three mutants of the control logic and one of the clock gates survive the bench (sign-off ``mutants``: 29 of 30 and
+  17 of 20 caught): an inverted clock pin of a lane gate, the equalizer's ``stage_update`` pipeline stuck at 1, and
+  ``error_load`` stuck at 1 in two equalizer groups. No test was added for them yet.
 * Everything that rests on the register-file macros is an estimate, because they have a typical view only.

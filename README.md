@@ -59,6 +59,7 @@ self-checking testbench, the constraints for both modes, the flow from synthesis
 floorplan, power grid, scan swap and stitch, tree balancing and supply feed points, the Vt recovery ECO (`make
 vt_eco`) and its sign-off configuration (`signoff/scrx_eco.toml`), the hand-off views with their read-back (`make
 handoff`), the project's own checks, `make signoff`, and the CI run (21.7 minutes, `runs/r14_ci_time.rst`).
+Release 1.0 is the Vt ECO database with its hand-off views, described in `doc/release.rst`.
 
 Open: the repair ECO. `make eco` edits a routed database as planned (run c1: 258 cells added, 390 nets to reroute),
 but its detailed route reads close to a million violations after its first fifth, in three attempts on two runs
