@@ -29,6 +29,7 @@ What is closed
   cell (sign-off ``frozen``), and the standard cells' leakage at TT fell from 0.1346 to 0.1094 mW.
 * The corrected planned size: 113,197 cells synthesized and 123,459 routed, against about 113,000 and 125,000.
 * Power: 118.2 mW on the bench workload at TT after the ECO, with each register file taken at 3 mW.
+* CI: 21.0 minutes on a clean clone, with every check of the earlier 34.4-minute run (``runs/r14_ci_time.rst``).
 
 What is open
 ------------
@@ -50,4 +51,12 @@ What is open
 Sign-off's drc reads a sample of windows. On the released database it was run with its default draw and twice more
 with other seeds:
 
-The two extra draws (seeds 2 and 3) were still running at this commit, and this page gives their results once they end.
+======================  ========  ======  =======================================================
+Draw                    Windows   Result  Markers in rules that stock blocks break too (not judged)
+======================  ========  ======  =======================================================
+Default                 79        pass    78,893 in 18 rules
+``--seed 2``            79        pass    78,369 in 17 rules
+``--seed 3``            79        pass    76,738 in 16 rules
+======================  ========  ======  =======================================================
+
+Each draw covers 79 of the die's 391 windows of 10 um, so the three together cover at most 237 of them.

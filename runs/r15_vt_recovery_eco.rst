@@ -40,3 +40,29 @@ gates off the critical paths.
 The script's session reads all three corners with one SPEF and the flow's nominal RC, so its hold figures differ from
 sign-off's, which times each corner alone with maximum RC at SS and minimum RC at FF. Sign-off of both databases gives
 the figures that count (``runs/r13_c1_closure.rst`` for run c1, and below for run vt).
+
+Sign-off of run vt
+------------------
+
+``signoff run signoff/scrx_eco.toml -D start=flow_c1 -D run=flow_vt -j 4`` passed 26 checks and failed three, besides
+its ``record`` item, which wanted a recorded row for ``scrx_eco``. A later run of its size, placement, slack and
+exceptions checks with ``--record`` wrote those figures into ``runs/signoff.csv``; the other figures of ``scrx_eco``
+are not recorded yet:
+
+================================  =====================  =====================
+Figure                            Run c1 (scrx)          Run vt (scrx_eco)
+================================  =====================  =====================
+Setup at SS                       +15.8 ps               +15.8 ps
+Hold at FF, both modes            -4.3 ps                -0.3 ps
+Hold at TT, both modes            -0.02 ps               met
+Slew over 320 ps at FF            11 pins, 4.4 ps        10 pins, 2.7 ps
+IR drop on VDD / VSS              3.30% / 4.38%          3.29% / 4.37%
+Power on the workload at TT       119.2 mW               118.2 mW
+``frozen``                        -                      24 of 24 items pass
+``drc`` (79 of 391 windows)       pass                   pass
+``gatesim``, ``rtl``, ``equiv``   pass                   pass
+================================  =====================  =====================
+
+``frozen`` confirms that the swap moved no cell, changed no wire, via or fill shape on M1 to M9 and left the clock
+tree as it was. The slower RVT cells took 4 ps of the hold miss away, but the path that is left has one data cell, the
+hold buffer ``hold16993``, which is already RVT, so no Vt swap can mend it.

@@ -12,3 +12,12 @@ scrx,setup_slack_ns,0.015754
 scrx,synth_cells,113191
 scrx,timed_endpoints,50604
 scrx,wire_length_um,413517
+scrx_eco,cell_area_um2,15994.9
+scrx_eco,core_area_um2,34774.1
+scrx_eco,die_area_um2,36426.7
+scrx_eco,excepted_endpoints,0
+scrx_eco,exceptions,2
+scrx_eco,hold_slack_ns,-0.000314
+scrx_eco,period_ns,1
+scrx_eco,setup_slack_ns,0.015813
+scrx_eco,synth_cells,113191

@@ -16,10 +16,10 @@ facing each other, and the two burst macros at the east edge.
 The design is **not signed off**. The closure run c1 (the frozen RTL with one later change, on the fixed outline) was
 routed clean and went through a whole `signoff run signoff/scrx.toml` in both modes at SS, TT and FF: 22 checks passed,
 and it failed on hold at FF and TT, slew at FF and static IR drop (`runs/r13_c1_closure.rst`). The Vt recovery ECO on
-its database (run vt, `runs/r15_vt_recovery_eco.rst`) went through `signoff run signoff/scrx_eco.toml`, whose
-figures in the table come from its slack, clocks, electrical, frozen, power and ir checks; its drc, gatesim, rtl and
-mutants checks had not finished at this commit. The runs were made with the RTL of commit `f61ab84` and the flow of
-commit `d141fbb` (run c1) or `d513f99` (run vt). Every miss stands in `signoff/pending` with its figure and cause.
+its database (run vt, `runs/r15_vt_recovery_eco.rst`) went through a whole `signoff run signoff/scrx_eco.toml`: 26
+checks passed, `frozen` among them, and it failed on hold at FF by 0.3 ps, slew at FF and IR drop. The runs were made
+with the RTL of commit `f61ab84` and the flow of commit `d141fbb` (run c1) or `d513f99` (run vt). Every miss stands
+in `signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
