@@ -58,14 +58,16 @@ Closed: the specification with the corrected planned size, the reference model a
 self-checking testbench, the constraints for both modes, the flow from synthesis to GDS on the fixed outline with its
 floorplan, power grid, scan swap and stitch, tree balancing and supply feed points, the Vt recovery ECO (`make
 vt_eco`) and its sign-off configuration (`signoff/scrx_eco.toml`), the hand-off views with their read-back (`make
-handoff`), the project's own checks, `make signoff`, and the CI run (21.7 minutes, `runs/r14_ci_time.rst`).
+handoff`), the project's own checks, and the CI run (21.0 minutes, `runs/r14_ci_time.rst`).
 Release 1.0 is the Vt ECO database with its hand-off views, described in `doc/release.rst`.
 
 Open: the repair ECO. `make eco` edits a routed database as planned (run c1: 258 cells added, 390 nets to reroute),
 but its detailed route reads close to a million violations after its first fifth, in three attempts on two runs
-(`runs/r11`, `r12`, `r13`), so the last hold and slew misses of run c1 stay in `signoff/pending`. Register skew and
-the macros' clock advance miss the plan's own figures after routing, and utilization reads 52.0% on the fixed
-outline against 54%.
+(`runs/r11`, `r12`, `r13`), so the last hold miss (0.3 ps after the Vt ECO) and slew miss stay in `signoff/pending`.
+Static IR drop misses 2% at the south-east burst macro, and the grid there needs more M5 and M6 straps, which takes a
+rebuild from the floorplan. Register skew and the macros' clock advance miss the plan's own figures after routing,
+and utilization reads 52.0% on the fixed outline against 54%. `make signoff` is written and its stages have run one
+by one, but not in one piece from a clean checkout, and it stops at the repair ECO until that routes.
 
 ## Using the repository
 
