@@ -81,6 +81,15 @@ against an M4 pitch of 48 nm (kit).
 The floorplan check in CI (``flow/check_floorplan.tcl``) holds the placed design and the flow's settings to this plan:
 utilization, the keep-out, pin sides, macro orientation, the scan chains and the routing layers.
 
+The picture below shows the routed database of run c1 with every standard cell coloured by its unit, beside the six
+register files and the keep-out, and without the supply wiring or the routing (``make unit_image
+UNIT_IMAGE_FILE=runs/c1_units.png`` made it from ``6_final.odb``). Note that the lanes do not keep their planned order
+from north to south, and that most cells of equalizer groups 1 and 3 lie east of the east tap column, away from its
+pins.
+
+.. image:: ../runs/c1_units.png
+   :width: 100%
+
 Sizes and margins
 -----------------
 

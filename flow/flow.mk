@@ -25,7 +25,7 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
 	skew_report cases flow_clean eco handoff signoff mode_report vt_eco \
-	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback
+	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback unit_image
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -131,6 +131,20 @@ mode_report:
 		MODES_CORNER_LABEL=FF MODES_SPEF=$(abspath $(MODES_DIR))/func_ss.spef \
 		MODES_REPORT=$(abspath $(MODES_DIR))/func_ff.txt RUN_LOG_NAME_STEM=modes_func_ff run
 	cat $(MODES_DIR)/func_ss.txt $(MODES_DIR)/func_ff.txt
+
+# Placement picture of a database coloured by unit: flow/unit_image.tcl sorts the cells into units and
+# flow/unit_image.py draws them with the register files and the keep-out, without supply wiring or routing.
+UNIT_IMAGE_DB   ?= $(FLOW_RESULTS)/6_final.odb
+UNIT_IMAGE_FILE ?= $(FLOW_BUILD)/units.png
+UNIT_IMAGE_WORK ?= build/unit_image
+unit_image:
+	@test -s $(UNIT_IMAGE_DB) || { echo "FAIL: no database $(UNIT_IMAGE_DB)"; exit 1; }
+	mkdir -p $(UNIT_IMAGE_WORK)
+	rm -f $(UNIT_IMAGE_WORK)/boxes.txt
+	$(ORFS) WORK_HOME=$(abspath $(UNIT_IMAGE_WORK))/work NUM_CORES=1 RUN_SCRIPT=$(CURDIR)/flow/unit_image.tcl \
+		UNIT_IMAGE_DB=$(abspath $(UNIT_IMAGE_DB)) UNIT_IMAGE_BOXES=$(abspath $(UNIT_IMAGE_WORK))/boxes.txt \
+		RUN_LOG_NAME_STEM=unit_image run
+	python3 flow/unit_image.py --boxes $(UNIT_IMAGE_WORK)/boxes.txt --output $(UNIT_IMAGE_FILE)
 
 # Targets of the Vt recovery (make vt_eco)
 VT_TARGET_RVT ?= 35
