@@ -60,7 +60,16 @@ at the ports can catch them:
 * The enable of one stage of the equalizer's update flag, held at 1. It only differs while the reset is asserted, when
   the stage before it is 0 anyway.
 * Lane 1's clock gate fed with the inverted clock. In a zero-delay simulation the lane's registers then move half a
-  cycle early and still pass the same values on. Only timing analysis sees this.
+  cycle early and still pass the same values on. Sign-off's bench may not look inside the design (its design check
+  fails on any ``dut.`` name in ``tb/scrx_tb.sv``), so this mutant survives sign-off's mutants.
+
+``make clock_gates`` (``tests/clock_gates/``) catches the last of these. Its own bench plays the ``workload`` case in
+Verilator and samples every gate output (``lane_clk`` 0 to 3 and ``eq_clk``) just before each rising edge of ``clk``.
+It fails if one of them is high while ``clk`` is low, or if a gate gives fewer than 1000 pulses. It then makes a copy
+of the RTL under ``build/clock_gates/`` with lane 1's gate on the inverted clock, by a ``sed`` on the ``u_lane_gate1``
+instance, and fails unless the same check fails on that copy. On the RTL the run passed with 5301 pulses from each lane
+gate and 5382 from the equalizer's over 5830 cycles. On the inverted copy ``lane_clk[1]`` was high in 5301 low phases
+and gave no pulse in a high phase.
 
 Four-state simulation
 ---------------------
@@ -116,5 +125,7 @@ What is not covered
   stage does not route yet.
 * Three mutants of the control logic and one of the clock gates survive the bench (sign-off ``mutants``: 29 of 30 and
   17 of 20 caught): an inverted clock pin of a lane gate, the equalizer's ``stage_update`` pipeline stuck at 1, and
-  ``error_load`` stuck at 1 in two equalizer groups. No test was added for them yet.
+  ``error_load`` stuck at 1 in two equalizer groups. The inverted clock pin survives because sign-off's bench may not
+  look inside the design, and ``make clock_gates`` catches it. The other three change nothing at the ports, and no
+  test was added for them.
 * Everything that rests on the register-file macros is an estimate, because they have a typical view only.
