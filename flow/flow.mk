@@ -25,7 +25,7 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
 	skew_report cases flow_clean eco handoff signoff mode_report vt_eco \
-	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback unit_image
+	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback unit_image clock_gates
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -97,6 +97,11 @@ xcheck:
 # Cycles from an LMS error to its tap write, on the workload run
 latency:
 	python3 tests/latency/run_latency.py --build build/latency
+
+# Gated clocks held low while clk is low, on the RTL and on a copy with lane 1's gate on the inverted clock
+clock_gates:
+	python3 tests/clock_gates/run_clock_gates.py --build build/clock_gates
+	python3 tests/clock_gates/run_clock_gates.py --build build/clock_gates --inverted
 
 # Vt shares of a database's standard cells, with limits in percent
 VT_DB       ?= $(or $(DB),$(abspath $(FLOW_RESULTS))/3_place.odb)
@@ -218,7 +223,7 @@ eco:
 	cp $(ECO_FROM)/results/asap7/scrx/base/5_route.odb $(ECO_RESULTS)/5_route_start.odb
 	cp $(ECO_FROM)/results/asap7/scrx/base/5_route.sdc $(ECO_RESULTS)/5_route_start.sdc
 	$(ECO_ORFS) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_START=5_route_start ECO_EDIT=$(ECO_EDIT) \
-		RUN_LOG_NAME_STEM=5_4_eco run
+		ECO_SPEF=$(abspath $(ECO_FROM))/results/asap7/scrx/base/6_final.spef RUN_LOG_NAME_STEM=5_4_eco run
 	$(ECO_ORFS) do-finish
 	$(ECO_ORFS) do-gds
 

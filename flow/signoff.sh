@@ -85,6 +85,7 @@ if want own; then
     stage scan_shift make --no-print-directory scan_sim SCAN_DB="$CLOSED"
     stage scan_shift_eco make --no-print-directory scan_sim SCAN_DB="$VT" SCAN_OUT=build/flow_vt
     stage latency make --no-print-directory latency
+    stage clock_gates make --no-print-directory clock_gates
     stage four_state_reset make --no-print-directory xcheck
 fi
 
