@@ -1,9 +1,9 @@
 # Routed-database ECO
 #
-# A round on a copy of a routed database: time it on extracted parasitics (read once for each corner), make the
-# edits of ECO_EDIT (a script of its own), legalize only new and resized cells with every unchanged cell LOCKED,
-# destroy the wires of every net with a pin on a new, moved or resized cell, route those nets by an incremental
-# global route and a detailed route with the flow's own arguments, fill, and time the result again.
+# A round on a copy of a routed database: time it on the start run's extracted parasitics (ECO_SPEF, read once for
+# each corner), make the edits of ECO_EDIT (a script of its own), legalize only new and resized cells with every
+# unchanged cell LOCKED, destroy the wires of every net with a pin on a new, moved or resized cell, route those nets
+# by an incremental global route and a detailed route with the flow's own arguments, fill, and time the result again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
@@ -26,10 +26,13 @@ proc ::eco_read_parasitics {spef} {
         read_spef -corner $corner $spef
     }
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/eco_start.spef
-::eco_read_parasitics $::env(RESULTS_DIR)/eco_start.spef
+
+# Time on the start run's own extraction. Extracting in this session would drop the router's patches from every
+# routed net, and the detailed route then reads each lost patch as a violation (runs/r17).
+if {![file exists $::env(ECO_SPEF)]} {
+    error "ECO: no parasitics $::env(ECO_SPEF) of the start run"
+}
+::eco_read_parasitics $::env(ECO_SPEF)
 puts "ECO: before the edits"
 report_worst_slack -max
 report_worst_slack -min
@@ -130,22 +133,58 @@ utl::metric_int "eco__added" $added
 utl::metric_int "eco__resized" $resized
 utl::metric_int "eco__rerouted_nets" $rerouted
 
-global_route -end_incremental
+if {$rerouted == 0} {
+    puts "ECO: no net to reroute, so no routing"
+} else {
+    global_route -end_incremental
 
-# The flow's own detailed-route arguments
-set drt_args ""
-append_env_var drt_args dbProcessNode -db_process_node 1
-append_env_var drt_args OR_SEED -or_seed 1
-append_env_var drt_args OR_K -or_k 1
-append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -verbose 1 {*}$drt_args
-if {![design_is_routed]} {
-    error "ECO: nets are left unrouted"
+    # Drop the guides of every net that keeps its wires. The routed database still holds the guides of the whole
+    # design, and the detailed router would lay tracks for all of them.
+    set kept 0
+    foreach net [$block getNets] {
+        if {[dict exists $::eco_touched_nets [$net getName]]} {
+            continue
+        }
+        if {[llength [$net getGuides]] > 0} {
+            $net clearGuides
+            incr kept
+        }
+    }
+    puts "ECO: guides dropped from $kept nets that keep their wires"
+
+    # The flow's own detailed-route arguments
+    set drt_args ""
+    append_env_var drt_args dbProcessNode -db_process_node 1
+    append_env_var drt_args OR_SEED -or_seed 1
+    append_env_var drt_args OR_K -or_k 1
+    append_env_var drt_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var drt_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var drt_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var drt_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var drt_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    if {[env_var_exists_and_non_empty ECO_DRT_ARGS]} {
+        append drt_args " $::env(ECO_DRT_ARGS)"
+    }
+
+    # Count what the router reads as routed, so that a route of every net shows up before it starts
+    set routed_nets 0
+    set open_nets 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            incr routed_nets
+        } else {
+            incr open_nets
+        }
+    }
+    puts "ECO: $routed_nets signal nets keep their wires, $open_nets have none"
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc_eco.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+        -verbose 1 {*}$drt_args
+    if {![design_is_routed]} {
+        error "ECO: nets are left unrouted"
+    }
 }
 
 # Fill the rows again and join the supplies
@@ -153,7 +192,12 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the database before extraction, which drops the router's patches
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # Time the result
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_end.spef
 ::eco_read_parasitics $::env(RESULTS_DIR)/eco_end.spef
@@ -162,6 +206,3 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/eco_after.rpt
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
