@@ -67,6 +67,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 # Run t2 lost 12.4 ps of hold between global and detailed route (10 ps margin, -2.4 ps at sign-off): 15 ps covers it
 export HOLD_SLACK_MARGIN = 15
+# Repair slew to 20% under the limit: the far loads of one net of run c1 read 279 ps at FF on global-route
+# parasitics and 324 ps once routed, against 320 (runs/r18)
+export SLEW_MARGIN = 20
 export SKIP_REPORT_METRICS ?= 1
 
 # Register file columns, from the west edge of the core (um)

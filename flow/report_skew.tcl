@@ -32,6 +32,9 @@ if {$routed} {
     puts "Extracting parasitics from the routed wires"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[grt::have_routes]} {
+    puts "Estimating parasitics from the global route"
+    estimate_parasitics -global_routing
 } else {
     puts "Estimating parasitics from placement"
     estimate_parasitics -placement
