@@ -172,28 +172,33 @@ keep the monitor's own routing below M8.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps across the whole block: 1.6 um wide,
-running north to south over the full core height, one pair every 10.8 um. ``VDD`` straps are centred at
-x = 7.36 + 10.8k um (k = 0 to 19) and ``VSS`` straps at x = 4.16 + 10.8k um (k = 0 to 20), in die coordinates. Connect
+The block has one supply pair, ``VDD`` and ``VSS``, with its pins on M9 straps across the whole block: 2.0 um wide,
+running north to south over the full core height, one pair every 6.0 um. ``VDD`` straps are centred at
+x = 7.16 + 6.0k um (k = 0 to 35) and ``VSS`` straps at x = 4.16 + 6.0k um (k = 0 to 36), in die coordinates. Connect
 the chip grid to all of them.
 
 The block's static IR drop limit is 2% of the supply on each rail, counted from its supply feed points with those
 points held at the ideal supply. The drop of your chip-level grid up to the feed points adds to it, so you must share
-the chip's total drop budget between the two levels, with 2% of it taken by the block. The block's analysis assumes
-3 mW for each of its six SRAM macros, and takes the power of the standard cells from the activity of the testbench's
-workload run on the final netlist.
+the chip's total drop budget between the two levels, with 2% of it taken by the block. The block's analysis adds
+3 mW to each of its six SRAM macros on top of the power that their typical-only models give (about 5.3 mW each on
+the workload), and takes the power of the standard cells from the activity of the testbench's workload run on the
+final netlist.
 
-The analysis assumes that the chip feeds the M9 straps from flip-chip bumps of 16 um that stand over the block, each
-rail's bumps about 54 um apart in x and 50 um in y, VDD and VSS interleaved, and that each bump reaches its strap at
-three points under the pad, 6 um apart. A grid fed over every strap along its whole length shows much less drop
-than the real feed gives, so sign-off is given these points (``power.sources`` in ``signoff/scrx.toml``):
+The analysis assumes that the chip feeds the M9 straps from flip-chip bumps of 16 um in a regular array over the
+whole block. The bumps stand in rows 50 um apart, and each row holds both rails, VDD and VSS alternating every 27 um,
+with every row starting on the other rail than the row below. Each rail therefore has a bump every 54 um along a row
+and one row in two, and both rails reach every edge of the block alike. Each bump feeds every M9 strap of its rail
+that its pad covers, at three points 6 um apart along the strap. A grid fed over every strap along its whole length
+shows much less drop than the real feed gives, so sign-off is given these points (``power.sources`` in
+``signoff/scrx.toml``, written by ``flow/bumps.py``):
 
-======  ========================================  ==============================
-Rail    Bump centres, x (um, on the strap)        Bump centres, y (um)
-======  ========================================  ==============================
-VDD     28.96, 82.96, 136.96, 190.96              30, 80, 130
-VSS     58.16, 112.16, 166.16, 220.16             55, 105, 150
-======  ========================================  ==============================
+======  =========================================  =========================================
+Row y   VDD bump centres, x (um)                   VSS bump centres, x (um)
+======  =========================================  =========================================
+31      17.93, 71.93, 125.93, 179.93               44.93, 98.93, 152.93, 206.93
+81      44.93, 98.93, 152.93, 206.93               17.93, 71.93, 125.93, 179.93
+131     17.93, 71.93, 125.93, 179.93               44.93, 98.93, 152.93, 206.93
+======  =========================================  =========================================
 
 If your bump plan differs, in particular if a rail's bumps are further apart than this, the block's drop figure does
 not hold for it, and it must be measured again with your points.

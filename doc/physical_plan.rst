@@ -283,16 +283,21 @@ Layer             Direction    Use
 M1, M2            along rows   Rails and followpins along the rows, stopped at the keep-out
 M5                vertical     Straps, stopped at the keep-out. They cross the macros and
                                connect to the macros' M4 supply stripes
-M6                horizontal   Straps, stopped at the keep-out
+M6                horizontal   Straps, stopped at the keep-out, and over each macro
+                               stripes five times as dense (1.08 um a pair)
 M7                vertical     Straps, stopped at the keep-out
-M8                horizontal   Straps over the whole block, the keep-out included
-M9                vertical     Straps over the whole block, with the supply pins
+M8                horizontal   Straps of 2.0 um, one pair every 6.0 um, over the whole block
+M9                vertical     Straps of 2.0 um, one pair every 6.0 um, with the supply pins
 ================  ===========  ===========================================================
 
-The static drop limit is 2% of the supply on each rail (target), counted from the M9 pins. It is the block's share of
-the chip's budget, because the drop of the chip grid above the pins adds to it. The analysis assumes 3 mW for each
-macro, 18 mW for the six (target). The standard-cell power comes from the activity of the testbench's workload run on
-the final netlist, which failed on ``scan_out`` in run t2, so power and drop are not measured yet. The cells next to the keep-out take their supply from the straps on its north and east sides.
+The static drop limit is 2% of the supply on each rail (target), counted from the chip's bumps on the M9 straps. It is
+the block's share of the chip's budget, because the drop of the chip grid above the bumps adds to it. The analysis adds
+3 mW to each macro's modelled power (target). The standard-cell power comes from the activity of the testbench's
+workload run on the final netlist. The bump array is regular over the whole outline, with both rails in every row,
+so both reach every edge alike (doc/integration.rst). M8 and M9 carry only supply, so their straps are as wide as the
+deck allows. On run c1's grid of 1.6 um straps every 10.8 um, M9 alone carried 2.9 points of the 4.4% drop on VSS,
+and with the upper grid widened the macros' own pins were the worst, which the denser M6 over them relieves
+(runs/r20). The cells next to the keep-out take their supply from the straps on its north and east sides.
 
 Scan
 ----

@@ -62,8 +62,9 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after floorplan and placement"
 
-# Feed points of the supplies: the chip's 16 um bumps stand on the block's M9 straps, each rail's at about 54 um by
-# 50 um, VDD and VSS interleaved (doc/integration.rst). Each bump feeds its strap at three points under the pad.
+# Feed points of the supplies: the chip's 16 um bumps in rows 50 um apart, VDD and VSS alternating every 27 um
+# (doc/integration.rst). Each bump feeds every M9 strap of its rail under its pad at three points. The lines below
+# are written by python3 flow/bumps.py --vdd-first 7.16 --vss-first 4.16 --pitch 6.0 --width 2.0.
 [power]
-sources.VDD = [["M9", 28.96, 24.00], ["M9", 28.96, 30.00], ["M9", 28.96, 36.00], ["M9", 28.96, 74.00], ["M9", 28.96, 80.00], ["M9", 28.96, 86.00], ["M9", 28.96, 124.00], ["M9", 28.96, 130.00], ["M9", 28.96, 136.00], ["M9", 82.96, 24.00], ["M9", 82.96, 30.00], ["M9", 82.96, 36.00], ["M9", 82.96, 74.00], ["M9", 82.96, 80.00], ["M9", 82.96, 86.00], ["M9", 82.96, 124.00], ["M9", 82.96, 130.00], ["M9", 82.96, 136.00], ["M9", 136.96, 24.00], ["M9", 136.96, 30.00], ["M9", 136.96, 36.00], ["M9", 136.96, 74.00], ["M9", 136.96, 80.00], ["M9", 136.96, 86.00], ["M9", 136.96, 124.00], ["M9", 136.96, 130.00], ["M9", 136.96, 136.00], ["M9", 190.96, 24.00], ["M9", 190.96, 30.00], ["M9", 190.96, 36.00], ["M9", 190.96, 74.00], ["M9", 190.96, 80.00], ["M9", 190.96, 86.00], ["M9", 190.96, 124.00], ["M9", 190.96, 130.00], ["M9", 190.96, 136.00]]
-sources.VSS = [["M9", 58.16, 49.00], ["M9", 58.16, 55.00], ["M9", 58.16, 61.00], ["M9", 58.16, 99.00], ["M9", 58.16, 105.00], ["M9", 58.16, 111.00], ["M9", 58.16, 144.00], ["M9", 58.16, 150.00], ["M9", 58.16, 156.00], ["M9", 112.16, 49.00], ["M9", 112.16, 55.00], ["M9", 112.16, 61.00], ["M9", 112.16, 99.00], ["M9", 112.16, 105.00], ["M9", 112.16, 111.00], ["M9", 112.16, 144.00], ["M9", 112.16, 150.00], ["M9", 112.16, 156.00], ["M9", 166.16, 49.00], ["M9", 166.16, 55.00], ["M9", 166.16, 61.00], ["M9", 166.16, 99.00], ["M9", 166.16, 105.00], ["M9", 166.16, 111.00], ["M9", 166.16, 144.00], ["M9", 166.16, 150.00], ["M9", 166.16, 156.00], ["M9", 220.16, 49.00], ["M9", 220.16, 55.00], ["M9", 220.16, 61.00], ["M9", 220.16, 99.00], ["M9", 220.16, 105.00], ["M9", 220.16, 111.00], ["M9", 220.16, 144.00], ["M9", 220.16, 150.00], ["M9", 220.16, 156.00]]
+sources.VDD = [["M9", 13.16, 25.00], ["M9", 13.16, 31.00], ["M9", 13.16, 37.00], ["M9", 19.16, 25.00], ["M9", 19.16, 31.00], ["M9", 19.16, 37.00], ["M9", 67.16, 25.00], ["M9", 67.16, 31.00], ["M9", 67.16, 37.00], ["M9", 73.16, 25.00], ["M9", 73.16, 31.00], ["M9", 73.16, 37.00], ["M9", 121.16, 25.00], ["M9", 121.16, 31.00], ["M9", 121.16, 37.00], ["M9", 127.16, 25.00], ["M9", 127.16, 31.00], ["M9", 127.16, 37.00], ["M9", 175.16, 25.00], ["M9", 175.16, 31.00], ["M9", 175.16, 37.00], ["M9", 181.16, 25.00], ["M9", 181.16, 31.00], ["M9", 181.16, 37.00], ["M9", 43.16, 75.00], ["M9", 43.16, 81.00], ["M9", 43.16, 87.00], ["M9", 49.16, 75.00], ["M9", 49.16, 81.00], ["M9", 49.16, 87.00], ["M9", 97.16, 75.00], ["M9", 97.16, 81.00], ["M9", 97.16, 87.00], ["M9", 103.16, 75.00], ["M9", 103.16, 81.00], ["M9", 103.16, 87.00], ["M9", 151.16, 75.00], ["M9", 151.16, 81.00], ["M9", 151.16, 87.00], ["M9", 157.16, 75.00], ["M9", 157.16, 81.00], ["M9", 157.16, 87.00], ["M9", 205.16, 75.00], ["M9", 205.16, 81.00], ["M9", 205.16, 87.00], ["M9", 211.16, 75.00], ["M9", 211.16, 81.00], ["M9", 211.16, 87.00], ["M9", 13.16, 125.00], ["M9", 13.16, 131.00], ["M9", 13.16, 137.00], ["M9", 19.16, 125.00], ["M9", 19.16, 131.00], ["M9", 19.16, 137.00], ["M9", 67.16, 125.00], ["M9", 67.16, 131.00], ["M9", 67.16, 137.00], ["M9", 73.16, 125.00], ["M9", 73.16, 131.00], ["M9", 73.16, 137.00], ["M9", 121.16, 125.00], ["M9", 121.16, 131.00], ["M9", 121.16, 137.00], ["M9", 127.16, 125.00], ["M9", 127.16, 131.00], ["M9", 127.16, 137.00], ["M9", 175.16, 125.00], ["M9", 175.16, 131.00], ["M9", 175.16, 137.00], ["M9", 181.16, 125.00], ["M9", 181.16, 131.00], ["M9", 181.16, 137.00]]
+sources.VSS = [["M9", 40.16, 25.00], ["M9", 40.16, 31.00], ["M9", 40.16, 37.00], ["M9", 46.16, 25.00], ["M9", 46.16, 31.00], ["M9", 46.16, 37.00], ["M9", 94.16, 25.00], ["M9", 94.16, 31.00], ["M9", 94.16, 37.00], ["M9", 100.16, 25.00], ["M9", 100.16, 31.00], ["M9", 100.16, 37.00], ["M9", 148.16, 25.00], ["M9", 148.16, 31.00], ["M9", 148.16, 37.00], ["M9", 154.16, 25.00], ["M9", 154.16, 31.00], ["M9", 154.16, 37.00], ["M9", 202.16, 25.00], ["M9", 202.16, 31.00], ["M9", 202.16, 37.00], ["M9", 208.16, 25.00], ["M9", 208.16, 31.00], ["M9", 208.16, 37.00], ["M9", 16.16, 75.00], ["M9", 16.16, 81.00], ["M9", 16.16, 87.00], ["M9", 22.16, 75.00], ["M9", 22.16, 81.00], ["M9", 22.16, 87.00], ["M9", 70.16, 75.00], ["M9", 70.16, 81.00], ["M9", 70.16, 87.00], ["M9", 76.16, 75.00], ["M9", 76.16, 81.00], ["M9", 76.16, 87.00], ["M9", 124.16, 75.00], ["M9", 124.16, 81.00], ["M9", 124.16, 87.00], ["M9", 130.16, 75.00], ["M9", 130.16, 81.00], ["M9", 130.16, 87.00], ["M9", 178.16, 75.00], ["M9", 178.16, 81.00], ["M9", 178.16, 87.00], ["M9", 184.16, 75.00], ["M9", 184.16, 81.00], ["M9", 184.16, 87.00], ["M9", 40.16, 125.00], ["M9", 40.16, 131.00], ["M9", 40.16, 137.00], ["M9", 46.16, 125.00], ["M9", 46.16, 131.00], ["M9", 46.16, 137.00], ["M9", 94.16, 125.00], ["M9", 94.16, 131.00], ["M9", 94.16, 137.00], ["M9", 100.16, 125.00], ["M9", 100.16, 131.00], ["M9", 100.16, 137.00], ["M9", 148.16, 125.00], ["M9", 148.16, 131.00], ["M9", 148.16, 137.00], ["M9", 154.16, 125.00], ["M9", 154.16, 131.00], ["M9", 154.16, 137.00], ["M9", 202.16, 125.00], ["M9", 202.16, 131.00], ["M9", 202.16, 137.00], ["M9", 208.16, 125.00], ["M9", 208.16, 131.00], ["M9", 208.16, 137.00]]
