@@ -254,6 +254,6 @@ vt_eco:
 # The whole sign-off from committed files: the flow to GDS, the repair ECO, sign-off of scrx, the Vt recovery ECO
 # and sign-off of scrx_eco beside it, then the project's own checks (flow/signoff.sh; stage times in
 # build/signoff_run/times.txt)
-SIGNOFF_CORES ?= 10
+SIGNOFF_CORES ?= 12
 signoff:
 	NUM_CORES=$(SIGNOFF_CORES) flow/signoff.sh

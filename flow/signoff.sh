@@ -7,7 +7,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-NUM_CORES="${NUM_CORES:-10}"
+NUM_CORES="${NUM_CORES:-12}"
 STAGES="${SIGNOFF_STAGES:-flow eco signoff vt signoff_eco own}"
 LOG=build/signoff_run
 mkdir -p "$LOG"
