@@ -10,7 +10,8 @@
 # 2. delays each port register that arrives more than BALANCE_PORT_WINDOW ps before the latest port register, by
 #    buffers ahead of its own clock pin, so that all port registers lie within that window.
 #
-# Arrivals are measured at SS with placement parasitics and the clock wires estimated on M5, without derates.
+# Arrivals are measured at SS with placement parasitics, the clock wires estimated with the routed layer mix of
+# flow/parasitics.tcl, without derates.
 
 set ::balance_cell [expr {[info exists ::env(BALANCE_CELL)] ? $::env(BALANCE_CELL) : "BUFx2_ASAP7_75t_L"}]
 set ::balance_stage [expr {[info exists ::env(BALANCE_STAGE)] ? $::env(BALANCE_STAGE) : 24.0}]

@@ -2,8 +2,9 @@
 #
 # A round on a copy of a routed database: time it on the start run's extracted parasitics (ECO_SPEF, read once for
 # each corner), make the edits of ECO_EDIT (a script of its own), legalize only new and resized cells with every
-# unchanged cell LOCKED, destroy the wires of every net with a pin on a new, moved or resized cell, route those nets
-# by an incremental global route and a detailed route with the flow's own arguments, fill, and time the result again.
+# unchanged cell LOCKED, destroy the wires of every net with a pin on a new, moved or resized cell, give those nets
+# guides by an incremental global route, lay the detailed route with the flow's own arguments (again for every net
+# from its guides, or for the patch's nets alone: ECO_ROUTE), fill, and time the result again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_START).odb $::env(ECO_START).sdc
@@ -138,19 +139,40 @@ if {$rerouted == 0} {
 } else {
     global_route -end_incremental
 
-    # Drop the guides of every net that keeps its wires. The routed database still holds the guides of the whole
-    # design, and the detailed router would lay tracks for all of them.
-    set kept 0
-    foreach net [$block getNets] {
-        if {[dict exists $::eco_touched_nets [$net getName]]} {
-            continue
+    # ECO_ROUTE full (the default): destroy the wires of every signal and clock net and keep every guide, so that the
+    # detailed route lays the whole design again from the flow's own guides and the patch's. ECO_ROUTE incremental:
+    # keep the wires of every untouched net and drop its guides, so that only the patch's nets reach the router. On
+    # run c2 the incremental route kept 62 violations through two iterations and then stopped on a pin without an
+    # access point on a net that the edit never touched (DRT-1231, runs/r17).
+    set route_mode [expr {[env_var_exists_and_non_empty ECO_ROUTE] ? $::env(ECO_ROUTE) : "full"}]
+    if {$route_mode eq "full"} {
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
         }
-        if {[llength [$net getGuides]] > 0} {
-            $net clearGuides
-            incr kept
+        puts "ECO: full route, wires destroyed on $destroyed nets, every guide kept"
+    } elseif {$route_mode eq "incremental"} {
+        set kept 0
+        foreach net [$block getNets] {
+            if {[dict exists $::eco_touched_nets [$net getName]]} {
+                continue
+            }
+            if {[llength [$net getGuides]] > 0} {
+                $net clearGuides
+                incr kept
+            }
         }
+        puts "ECO: incremental route, guides dropped from $kept nets that keep their wires"
+    } else {
+        error "ECO: ECO_ROUTE is $route_mode, not full or incremental"
     }
-    puts "ECO: guides dropped from $kept nets that keep their wires"
 
     # The flow's own detailed-route arguments
     set drt_args ""
