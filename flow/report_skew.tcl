@@ -32,6 +32,13 @@ if {$routed} {
     puts "Extracting parasitics from the routed wires"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    # The timer reads extracted parasitics only from SPEF: without this the routed tree was timed on pin loads alone,
+    # about 100 ps early at SS (run c2, runs/r19)
+    set spef [file join $::env(RESULTS_DIR) skew_report.spef]
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
 } elseif {[grt::have_routes]} {
     puts "Estimating parasitics from the global route"
     estimate_parasitics -global_routing
