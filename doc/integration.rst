@@ -81,12 +81,12 @@ block's registers, from which every port budget counts:
 ======  ====================================  ==============================
 Corner  Mean clock arrival at the registers    Spread of the port registers
 ======  ====================================  ==============================
-SS      325.5 ps                              within 24.5 ps of the mean
-TT      247.3 ps                              within 50 ps (sign-off limit)
-FF      203.1 ps                              within 50 ps (sign-off limit)
+SS      303.1 ps                              within 38.6 ps of the mean
+TT      231.0 ps                              within 50 ps (sign-off limit)
+FF      190.0 ps                              within 50 ps (sign-off limit)
 ======  ====================================  ==============================
 
-These are sign-off's figures for run c1, with the clock pin driven by a ``BUFx4_ASAP7_75t_L``. The Liberty models of the
+These are sign-off's figures for run c2 (release 1.1), with the clock pin driven by a ``BUFx4_ASAP7_75t_L``. The Liberty models of the
 hand-off set carry the same tree as clock-tree-path arcs, which your timer applies when the clock is propagated.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is timed like a configuration input, so if your reset source is

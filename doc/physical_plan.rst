@@ -81,13 +81,13 @@ against an M4 pitch of 48 nm (kit).
 The floorplan check in CI (``flow/check_floorplan.tcl``) holds the placed design and the flow's settings to this plan:
 utilization, the keep-out, pin sides, macro orientation, the scan chains and the routing layers.
 
-The picture below shows the routed database of run c1 with every standard cell coloured by its unit, beside the six
-register files and the keep-out, and without the supply wiring or the routing (``make unit_image
-UNIT_IMAGE_FILE=runs/c1_units.png`` made it from ``6_final.odb``). Note that the lanes do not keep their planned order
-from north to south, and that most cells of equalizer groups 1 and 3 lie east of the east tap column, away from its
-pins.
+The picture below shows the routed database of release 1.1 (run vt2, the Vt ECO of run c2) with every standard cell
+coloured by its unit, beside the six register files and the keep-out, and without the supply wiring or the routing
+(``make unit_image UNIT_IMAGE_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb UNIT_IMAGE_FILE=runs/c2_units.png``;
+run c1's is ``runs/c1_units.png``). Note that the lanes do not keep their planned order from north to south, and that
+most cells of equalizer groups 1 and 3 lie east of the east tap column, away from its pins.
 
-.. image:: ../runs/c1_units.png
+.. image:: ../runs/c2_units.png
    :width: 100%
 
 Sizes and margins
@@ -247,7 +247,7 @@ channels. Hold is judged at FF.
 The flow repairs hold with a margin of 15 ps. Run t2 repaired with 10 ps and came out of detailed routing 2.4 ps short
 at FF, so routing took 12.4 ps of margin there, and 15 ps covers that loss with a little to spare. The margin costs
 hold buffers: run c1 needed 4,506 after the tree and 369 at global route with 15 ps, where trial t3 needed 3,825 and
-443 with 10 ps. Most go on scan paths, whose data is a flop's QN wired straight to the next flop's SI, and the
+443 with 10 ps; run c2, with 25 ps more on input-port paths, needed 5,480 and 496. Most go on scan paths, whose data is a flop's QN wired straight to the next flop's SI, and the
 chains' neighbours see little skew (run c1 after the tree: 12,214 of 12,336 chain neighbours within 10 ps of each
 other at FF, 715 neighbours across two clock gates).
 
@@ -259,7 +259,8 @@ of the six macros, and five clock gates (one per channel lane and one for the eq
 south-east corner, are about 200 um of route from the entry.
 
 * The tree uses LVT buffers only. The Vt recovery ECO leaves it alone.
-* Clock wires are estimated on M5 before and during tree synthesis.
+* Clock wires are estimated with the resistance and capacitance of the layer mix that the router gives them (M2 to M6,
+  ``flow/parasitics.tcl``, ``runs/r19_tree_balance.rst``) before and during tree synthesis.
 * The lane gates stand at the roots of their lanes, and the equalizer gate in the centre. The stock builder makes the
   tree, and ``flow/clock_balance.tcl`` then balances it: it delays a gated branch that arrives early against the
   ungated registers, every leaf cluster that arrives half a buffer stage or more before the 95th percentile of the
@@ -269,7 +270,8 @@ south-east corner, are about 200 um of route from the entry.
   pins, fed by a tap buffer beside the tree net whose arrival, with the wire between them, puts the macro the advance
   above ahead of its domain's flops. The burst macros at the east edge take an early net near the root that way.
 * Register skew stays within 30 ps at SS (plan), and the port registers stay within 30 ps of the mean arrival, from
-  which the port budgets count.
+  which the port budgets count. Run c2 reads 67.8 ps of register skew at SS routed and its port registers within
+  38.6 ps of their mean (sign-off); the skew stays open (``signoff/pending``).
 * Clock-pin slew is at most 60 ps at the typical corner (target).
 
 The shift mode uses the same tree at 100 MHz, where hold at FF is the only concern.

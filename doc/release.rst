@@ -1,3 +1,63 @@
+Release 1.1
+===========
+
+Release 1.1 of ``scrx`` delivers the block as the Vt recovery ECO (run vt2) of run c2, with its hand-off views. Run c2
+is ``make signoff`` from a clean checkout at commit ``3fc07ae``. Its flow stage built the block to GDS; its repair ECO
+stage stopped in detailed routing, and run c2 needed no repair, so the Vt ECO, both sign-off runs and the project's own
+checks were run on run c2's routed database by hand, with the pending list of commit ``67b3141``. Both levels read
+**SIGNOFF PASS**: ``scrx`` on run c2 and ``scrx_eco`` on run vt2 (``runs/r21_c2_signoff.rst``).
+
+What changed since release 1.0
+------------------------------
+
+* Static drop: a regular bump array over the whole outline (both rails reach every edge alike, each bump feeds every
+  strap of its rail under its pad), M8 and M9 straps at the deck's largest width (2.0 um every 6.0 um), and M6 stripes
+  over the register files. The drop went from 3.30% and 4.38% (run c1) to 1.60% and 1.26% (``runs/r20_ir_drop.rst``).
+* Hold and slew, closed in the flow: a 25 ps hold margin on input-port paths, a fanout limit of 32 and a 20% slew
+  margin. Run c2 meets hold at FF by 4.1 ps and slew by 135 ps with no repair ECO (``runs/r18_hold_and_slew.rst``).
+* The repair ECO times on the start run's own SPEF, since extraction inside the round dropped the router's patches
+  and caused the million violations of release 1.0; its route now lays every net again from its guides by default
+  (``runs/r17_eco_route.rst``).
+* Clock wires are estimated with the routed layer mix, and ``make skew_report`` reads its routed extraction into the
+  timer (``runs/r19_tree_balance.rst``).
+* A check that no gated clock is high while ``clk`` is low (``make clock_gates``), in CI and in ``make signoff``.
+
+What is delivered
+-----------------
+
+* The RTL, its testbench, reference model and bench cases, and the constraints of both modes.
+* The flow that rebuilds run c2 from a clean checkout (``make gds``), the Vt recovery ECO (``make vt_eco``) and the
+  whole sign-off (``make signoff``).
+* The hand-off views of the Vt ECO database (``make handoff HANDOFF_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb``
+  after ``make vt_eco VT_FROM=build/flow``): GDS, LEF, Liberty at SS and FF, the netlist with and without supply pins,
+  SPEF and the SDC of each mode, each Liberty model read back with the LEF as a macro of an empty top. They are
+  built, not kept in the repository. :doc:`integration` says how to use them.
+
+What is closed
+--------------
+
+* Function: the bench passes on the RTL and on the final netlists of both databases, with 100% line and branch
+  coverage, and 29 of 30 and 17 of 20 mutants caught. Equivalence, crossings, structure and the RTL check pass.
+* Timing: setup at SS +18.5 ps in ``func`` and +6.67 ns in ``shift``; hold +4.1 ps at FF, +7.3 ps at TT and +15.2 ps
+  at SS in both modes; after the Vt ECO, setup +18.8 ps and hold at FF +10.1 ps. The port registers lie within
+  38.6 ps of their mean arrival.
+* Layout: the fixed outline, the keep-out, signals on M2 to M7, a clean router, and sign-off's routing, grid, macros,
+  placement, drc and lvs checks. Static drop 1.60% on VDD and 1.26% on VSS.
+* The Vt recovery ECO: 35.00% of the cells are RVT and 0.51% SLVT, with no placement, wire or clock-tree cell changed
+  (sign-off ``frozen``); the standard cells' leakage at TT fell from 0.1353 to 0.1098 mW.
+* Power: 119.8 mW on the bench workload at TT before the Vt ECO and 118.8 mW after it, with each register file
+  taken at 3 mW.
+
+What is open
+------------
+
+* ``make signoff`` in one piece from a clean checkout: in run c2 its repair ECO stage stopped in detailed routing
+  (DRT-1231 after two iterations with 62 violations). The stage now routes every net again from its guides by default (``ECO_ROUTE=full``, ``runs/r17_eco_route.rst``).
+* The plan's own clock figures: register skew 67.8 ps at SS against 30 ps, and the latest macro 20.0 ps ahead of the
+  flops at FF against 40 ps. Sign-off's port check passes.
+* Utilization is 52.4% on the locked outline against 54%.
+* The hand-off LEF has not been read by a top-level router, and its Liberty models are nominal (no OCV).
+
 Release 1.0
 ===========
 

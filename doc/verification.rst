@@ -121,8 +121,10 @@ What is not covered
 * The shift is simulated at zero delay. Shift timing rests on sign-off's ``shift`` mode.
 * The Liberty models of the hand-off views carry no OCV derate. The LEF and both models are read back into an empty
   top by ``make handoff``, but no top-level router has used the LEF.
-* ``make signoff`` has run stage by stage on runs c1 and vt, not in one piece from a clean checkout, and its repair ECO
-  stage does not route yet.
+* ``make signoff`` ran from a clean checkout (run c2), but stopped at its repair ECO stage, whose incremental route
+  did not close; the later stages were run by hand on run c2's routed database (``runs/r21_c2_signoff.rst``).
+* ``make skew_report`` timed routed databases on pin loads alone until run c2 showed it (``runs/r19_tree_balance.rst``);
+  run c1's routed skew figures came from that fault.
 * Three mutants of the control logic and one of the clock gates survive the bench (sign-off ``mutants``: 29 of 30 and
   17 of 20 caught): an inverted clock pin of a lane gate, the equalizer's ``stage_update`` pipeline stuck at 1, and
   ``error_load`` stuck at 1 in two equalizer groups. The inverted clock pin survives because sign-off's bench may not

@@ -27,6 +27,11 @@ c1      d141fbb  tree               +0.222 / 0        +15.0        -         -  
 c1      d141fbb  global route       +0.017 / 0        +15.0        0         -         119.3k   -
 c1      d141fbb  routed, sign-off   +15.8 / 0         -4.3         0         0         123.5k   16,117 (52.0%)
 c1 ECO  d513f99  ECO (stopped)      +15.8 / 0         -4.3         -         0.97M     -        -
+c2      3fc07ae  tree               +0.074 / 0        +15.0        -         -         113.9k   -
+c2      3fc07ae  global route       -0.700 / -        +15.0        0         -         121.1k   -
+c2      3fc07ae  routed, sign-off   +18.5 / 0         +4.1         0         0         125.3k   16,240 (52.4%)
+c2 ECO  3fc07ae  ECO (stopped)      +18.5 / 0         +4.1         -         62        -        -
+vt2     3fc07ae  Vt ECO, sign-off   +18.8 / 0         +10.1       0         0         125.3k   16,240 (52.4%)
 ======  =======  =================  ================  ===========  ========  ========  =======  ===================
 
 Records of the runs that decided something:
@@ -45,3 +50,10 @@ Records of the runs that decided something:
 * ``r12_balance_and_eco_trials.rst``: the tree balancing tried on trial t3, and the rebuilt ECO stage on a small patch.
 * ``r13_c1_closure.rst``: the closure run on the fixed outline, its timing sign-off and the repair ECO on it.
 * ``r14_ci_time.rst``: where the CI time goes, and the cut in its global placement.
+* ``r15_vt_recovery_eco.rst``: the Vt recovery ECO on run c1.
+* ``r16_handoff_views.rst``: the hand-off views and their read-back.
+* ``r17_eco_route.rst``: why the repair ECO's detailed route read a million violations, and the route on run c2.
+* ``r18_hold_and_slew.rst``: the hold and slew misses of run c1, closed in the flow in run c2.
+* ``r19_tree_balance.rst``: the clock-wire estimate, a fault in the skew measurement, and run c2's tree.
+* ``r20_ir_drop.rst``: where run c1's drop built up, the grid and bumps that cure it, and run c2's drop.
+* ``r21_c2_signoff.rst``: run c2, ``make signoff`` from a clean checkout, and the sign-off of both levels.
