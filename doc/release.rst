@@ -52,7 +52,8 @@ What is open
 ------------
 
 * ``make signoff`` in one piece from a clean checkout: in run c2 its repair ECO stage stopped in detailed routing
-  (DRT-1231 after two iterations with 62 violations). The stage now routes every net again from its guides by default (``ECO_ROUTE=full``, ``runs/r17_eco_route.rst``).
+  (DRT-1231 after two iterations with 62 violations). The stage now routes every net again from its guides by default (``ECO_ROUTE=full``); on run c2 that route closed
+  with no violation in 49 minutes (``runs/r17_eco_route.rst``), and a whole ``make signoff`` with it is still to run.
 * The plan's own clock figures: register skew 67.8 ps at SS against 30 ps, and the latest macro 20.0 ps ahead of the
   flops at FF against 40 ps. Sign-off's port check passes.
 * Utilization is 52.4% on the locked outline against 54%.

@@ -97,4 +97,25 @@ The closing notes' other method keeps every guide and destroys every signal wire
 flow's own does, from the flow's guides and the patch's. ``flow/eco.tcl`` now does this by default (``ECO_ROUTE=full``;
 ``ECO_ROUTE=incremental`` keeps the route above).
 
-The full route was started on run c2 after its sign-off; its result follows when it ends.
+``make eco ECO_FROM=build/flow ECO_BUILD=build/flow_eco NUM_CORES=12`` on run c2 at commit ``67b3141`` made the same
+two-buffer edit and then::
+
+   ECO: full route, wires destroyed on 120784 nets, every guide kept
+   [INFO DRT-0157] Number of guides:     965951
+   [INFO DRT-0199]   Number of violations = 29842.
+   [INFO DRT-0199]   Number of violations = 2979.
+   [INFO DRT-0199]   Number of violations = 1664.
+   [INFO DRT-0199]   Number of violations = 30.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 421189 um.
+   ECO: after the route
+   worst slack max 17.02
+   worst slack min 3.28
+
+The detailed route closed with no violation in 49 minutes (41.0 GB at its peak), against 50.8 minutes for the flow's
+own route of run c2, from which it differed by 45 um of wire in 421,234. On the round's own extraction, setup fell
+from +18.47 to +17.02 ps and hold from +4.07 to +3.28 ps: the two buffers were added for a 5 ps hold margin, and the
+new route cost 1.5 and 0.8 ps. So the stage now routes, at the price of a whole detailed route, and a patch made for
+a margin smaller than that shift does not reach its margin. This database has not been through sign-off; ``make
+signoff`` runs it next.

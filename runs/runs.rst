@@ -27,10 +27,11 @@ c1      d141fbb  tree               +0.222 / 0        +15.0        -         -  
 c1      d141fbb  global route       +0.017 / 0        +15.0        0         -         119.3k   -
 c1      d141fbb  routed, sign-off   +15.8 / 0         -4.3         0         0         123.5k   16,117 (52.0%)
 c1 ECO  d513f99  ECO (stopped)      +15.8 / 0         -4.3         -         0.97M     -        -
-c2      3fc07ae  tree               +0.074 / 0        +15.0        -         -         113.9k   -
+c2      3fc07ae  tree               +0.074 / 0        +15.0        -         -         120.3k   -
 c2      3fc07ae  global route       -0.700 / -        +15.0        0         -         121.1k   -
 c2      3fc07ae  routed, sign-off   +18.5 / 0         +4.1         0         0         125.3k   16,240 (52.4%)
 c2 ECO  3fc07ae  ECO (stopped)      +18.5 / 0         +4.1         -         62        -        -
+c2 ECOf 67b3141  ECO, full route    +17.0 / 0         +3.3         -         0         -        -
 vt2     3fc07ae  Vt ECO, sign-off   +18.8 / 0         +10.1       0         0         125.3k   16,240 (52.4%)
 ======  =======  =================  ================  ===========  ========  ========  =======  ===================
 

@@ -66,7 +66,9 @@ hand-off views, described in `doc/release.rst`.
 Open:
 - `make signoff` in one piece. Its repair ECO stage did not route: the incremental route of run c2's two-buffer patch
   held 62 violations and then stopped on a pin without an access point on an untouched net (`runs/r17`). The stage now
-  routes every net again from its guides by default (`ECO_ROUTE=full`); its first run on run c2 is recorded in `runs/r17_eco_route.rst`.
+  routes every net again from its guides by default (`ECO_ROUTE=full`): on run c2 that route closed with no violation in
+  49 minutes, hold +3.28 ps and setup +17.02 ps on its own extraction, and that database has not yet been signed off.
+  A whole `make signoff` with this stage is the next run.
 - The plan's own clock figures: register skew 67.8 ps at SS against 30 ps, and the latest macro 20.0 ps ahead of the
   flops at FF against 40 ps (`runs/r19`). Run c1's routed skew figures were read without wire parasitics by
   `flow/report_skew.tcl`, a fault now mended.
