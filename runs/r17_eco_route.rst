@@ -116,6 +116,7 @@ two-buffer edit and then::
 The detailed route closed with no violation in 49 minutes (41.0 GB at its peak), against 50.8 minutes for the flow's
 own route of run c2, from which it differed by 45 um of wire in 421,234. On the round's own extraction, setup fell
 from +18.47 to +17.02 ps and hold from +4.07 to +3.28 ps: the two buffers were added for a 5 ps hold margin, and the
-new route cost 1.5 and 0.8 ps. So the stage now routes, at the price of a whole detailed route, and a patch made for
+new route cost 1.5 and 0.8 ps. The whole stage, with fill, final report and GDS, took 68 minutes and ended without error. So the stage now
+routes, at the price of a whole detailed route, and a patch made for
 a margin smaller than that shift does not reach its margin. This database has not been through sign-off; ``make
 signoff`` runs it next.
