@@ -25,7 +25,7 @@ FLOW_LOGS    = $(FLOW_BUILD)/logs/asap7/scrx/base
 
 .PHONY: synth floorplan place place_report ir_estimate cts route gds ci check_floorplan scan_sim xcheck latency vt_report \
 	skew_report cases flow_clean eco handoff signoff mode_report vt_eco \
-	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback unit_image clock_gates
+	ci_func ci_shift ci_floorplan ci_scan ci_early handoff_readback unit_image clock_gates tree_trial
 
 synth:
 	$(ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" synth
@@ -118,6 +118,12 @@ MACRO_ADVANCE_MIN ?= 40
 skew_report:
 	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/report_skew.tcl SKEW_DB=$(abspath $(SKEW_DB)) SKEW_MAX=$(SKEW_MAX) \
 		MACRO_ADVANCE_MIN=$(MACRO_ADVANCE_MIN) RUN_LOG_NAME_STEM=skew_report run
+
+# Trial, not part of the flow: balance a global-routed tree again on its own parasitics and put repeaters on the
+# macros' long clock taps (flow/tree_trial.tcl); measure the result with make skew_report SKEW_DB=$(TRIAL_OUT)
+tree_trial:
+	$(ORFS) RUN_SCRIPT=$(CURDIR)/flow/tree_trial.tcl TRIAL_DB=$(abspath $(TRIAL_DB)) TRIAL_OUT=$(abspath $(TRIAL_OUT)) \
+		RUN_LOG_NAME_STEM=tree_trial run
 
 # Setup and hold of a routed database in func at SS and FF, on extracted parasitics, one corner a session as sign-off
 # times them, and the scan enable's tree at SS and FF, which both modes hold by case analysis. shift is left to

@@ -1,0 +1,87 @@
+The tree balanced again on global-route parasitics (trial on run c2)
+===================================================================
+
+Two attempts have missed the plan's clock figures so far: the balancing of ``flow/clock_balance.tcl`` on clock wires
+estimated on M5 (run c1, ``runs/r12`` and ``runs/r13``), and the same balancing on clock wires estimated with the
+routed layer mix, with ``flow/macro_clock.tcl`` feeding the register files (run c2, ``runs/r19``). Run c2 reads
+52.5 ps of register skew at SS, 40.8 ps at FF and a latest macro 14.1 ps ahead of the flop mean at FF on its own
+global route, and 67.8 ps, 49.4 ps and 20.0 ps once routed and extracted, against 30 ps and 40 ps planned.
+
+This third attempt follows the two causes that ``runs/r19`` left: the balancing was done on placement estimates,
+which part from the routed wires, and the burst macros take their clock over 151 and 168 um of wire from the register
+tree's root through one ``BUFx4``. It is a trial by script (``flow/tree_trial.tcl``, ``make tree_trial``), not a
+change of the flow: it reads run c2's ``5_1_grt.odb``, times the tree on the global route's own parasitics at SS and
+FF without derates, edits the tree, legalises, routes the changed nets again by incremental global route and writes
+a database that ``make skew_report`` then measures as it measures any global-routed database.
+
+What the script does
+--------------------
+
+1. Leaf clusters. The flops of each leaf net are a cluster; each cluster whose mean arrival at SS lies more than 8 ps
+   and half a buffer stage before the target, the 90th percentile of all flops' arrivals (357.8 ps), gets whole
+   ``BUFx2`` stages ahead of its leaf buffer. Two rounds.
+2. Repeaters. A macro clock tap that drives its macro's buffer over more than 60 um becomes a ``BUFx12f``, with a
+   ``BUFx12f`` repeater every 60 um along the straight line to the macro's buffer.
+
+Tool lines (``make tree_trial``, 3 threads, ``/var/cache`` trial folder)::
+
+   Tree trial: before flops at SS min 325.0 p10 340.3 median 349.1 p90 357.8 max 377.5 ps over 12352
+   Tree trial: target 357.8 ps at SS (percentile 0.90), window 8.0 ps
+   Tree trial: round 0 delayed 228 leaf clusters by 228 buffers
+   Tree trial: round 0 flops at SS min 334.5 p10 346.9 median 353.0 p90 362.9 max 377.5 ps over 12352
+   Tree trial: round 1 delayed 36 leaf clusters by 36 buffers
+   Tree trial: round 1 flops at SS min 339.3 p10 347.6 median 353.5 p90 362.9 max 377.5 ps over 12352
+   Tree trial: macro_clock_tap_0 drives macro_clock_buffer_0/A over 151 um, 169.9 ps at FF; 2 repeaters
+   Tree trial: macro_clock_tap_1 drives macro_clock_buffer_1/A over 168 um, 168.0 ps at FF; 2 repeaters
+   Tree trial: macro_clock_tap_2 drives macro_clock_buffer_2/A over 75 um, 140.9 ps at FF; 1 repeaters
+   Tree trial: 269 buffers added
+   Tree trial: after flops at SS min 341.1 p10 348.0 median 354.2 p90 363.3 max 379.6 ps over 12352
+
+``make skew_report`` on the trial's database (global-route parasitics)::
+
+   SS flop skew 38.5 ps, latest macro clock pin 37.4 ps ahead of the flop mean
+   FF flop skew 30.9 ps, latest macro clock pin 25.1 ps ahead of the flop mean
+   FAIL: register skew at SS is 38.5 ps, over the limit of 30 ps
+   FAIL: macro clock pins lead the flop mean at FF by 25.1 ps, under the 40 ps needed
+
+Figures
+-------
+
+=====================================  ==============  ==============  ====================  =================
+Run c2, global-route parasitics        Skew at SS      Skew at FF      Latest macro ahead    Insertion at SS
+                                                                       at FF                 (latest flop)
+=====================================  ==============  ==============  ====================  =================
+As built (``5_1_grt.odb``, r19)        52.5 ps         40.8 ps         14.1 ps               377.5 ps
+Trial, 269 buffers added               38.5 ps         30.9 ps         25.1 ps               379.6 ps
+=====================================  ==============  ==============  ====================  =================
+
+The second pass removed the early end (325.0 to 341.1 ps), but not the late end: the latest flops are the top-level
+port registers (``cfg_word_data[*]``, ``cfg_tready``, ``rst_pin_n``, 377.0 to 377.5 ps) and the output block's
+(``u_output``, up to 375.7 ps), which the port balancing of ``flow/clock_balance.tcl`` lifts towards the latest port
+register. A pass cannot shorten a clock by adding buffers, so the late end sets the skew. With the repeaters the burst
+macros' clock pins arrive at 191.5 and 195.9 ps at FF, 25.1 ps ahead of the flop mean (221.0 ps), against 14.1 ps
+ahead before.
+
+A variant that moved every flop later than the target plus the window one level up the tree (from its leaf net onto
+the net feeding its leaf buffer) made the late end worse (max 394.9 ps at SS): the 40 or so flops moved onto each upper
+net loaded it and slowed every branch below it. It is left in the script behind ``TRIAL_LATE=1`` and is not used.
+
+What the trial does not show
+----------------------------
+
+- The routed figures. Run c2's skew grew from 52.5 ps at global route to 67.8 ps routed, so the trial's 38.5 ps is no
+  promise of a routed figure under 30 ps. The trial database was not detail-routed: each detailed route of this block
+  takes about 50 minutes at 39 to 41 GB, which could not run beside the release run.
+- Hold and setup after the change. The trial added 269 clock buffers and ran no timing repair; the flow would repair
+  hold after the pass.
+
+Outcome
+-------
+
+Third attempt, judged at global route: register skew 52.5 to 38.5 ps at SS and macro advance 14.1 to 25.1 ps at FF,
+both still short of the plan (30 ps and 40 ps). The figures stay in ``signoff/pending`` with run c2's routed reading.
+What limits them is the late end of the tree, the port registers, which only a tree that clocks them earlier (their
+own branch from nearer the root, or port balancing aimed at the register mean rather than at the latest port
+register) can move, and for the macros a source earlier than the register tree's root. The pass is not built into the
+flow: a flow change needs a whole rebuild to GDS to be judged, routed, and the release run of this commit uses the flow
+as it stands.
