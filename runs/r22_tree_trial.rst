@@ -59,8 +59,10 @@ The second pass removed the early end (325.0 to 341.1 ps), but not the late end:
 port registers (``cfg_word_data[*]``, ``cfg_tready``, ``rst_pin_n``, 377.0 to 377.5 ps) and the output block's
 (``u_output``, up to 375.7 ps), which the port balancing of ``flow/clock_balance.tcl`` lifts towards the latest port
 register. A pass cannot shorten a clock by adding buffers, so the late end sets the skew. With the repeaters the burst
-macros' clock pins arrive at 191.5 and 195.9 ps at FF, 25.1 ps ahead of the flop mean (221.0 ps), against 14.1 ps
-ahead before.
+macros' clock pins arrive at 191.5 and 195.9 ps at FF, against 203.7 and 201.6 ps as built (``make skew_report`` on
+``5_1_grt.odb``), and the cluster pass raised the flop mean from 217.8 to 221.0 ps: together 25.1 ps of advance, against
+14.1 ps. Two repeaters on 151 and 168 um saved only 6 to 12 ps, because the router's clock wires on M2 to M4 are
+slow per micron either way; an earlier source, not a stronger drive, is what the burst macros lack.
 
 A variant that moved every flop later than the target plus the window one level up the tree (from its leaf net onto
 the net feeding its leaf buffer) made the late end worse (max 394.9 ps at SS): the 40 or so flops moved onto each upper
