@@ -89,8 +89,9 @@ Bench runs are runs of the top-level testbench, named by their ``test`` argument
      - Sign-off hold at FF in both modes (``runs/r08_t2_routed.rst``) and ``flow/report_skew.tcl``, which fails on
        the routed run t2 (macros 5.5 ps ahead of the flop mean at FF) and shows the tap macros 48 to 69 ps ahead of
        their flops in tree trial t3 (``runs/r09_t3_tree.rst``). On run c2 the latest macro leads the flop mean by
-       20.0 ps at FF after routing, short of the 40 ps, and sign-off's hold at FF is met by 4.1 ps in both modes
-       (``runs/r19_tree_balance.rst``, ``runs/r21_c2_signoff.rst``). Run c1's routed figure (37.4 ps) was read without
+       20.0 ps at FF after routing, and on run c3 by 18.4 ps, short of the 40 ps; sign-off's hold at FF is met by
+       3.3 ps in both modes on run c3 (``runs/r19_tree_balance.rst``, ``runs/r22_tree_trial.rst``,
+       ``runs/r23_c3_make_signoff.rst``). Run c1's routed figure (37.4 ps) was read without
        wire parasitics and is not a measure
    * - R11
      - The 50 ps freeze gate was read with ideal clocks, without 30 ps of skew and the clock-path derate. A path that

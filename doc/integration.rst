@@ -81,12 +81,12 @@ block's registers, from which every port budget counts:
 ======  ====================================  ==============================
 Corner  Mean clock arrival at the registers    Spread of the port registers
 ======  ====================================  ==============================
-SS      303.1 ps                              within 38.6 ps of the mean
-TT      231.0 ps                              within 50 ps (sign-off limit)
-FF      190.0 ps                              within 50 ps (sign-off limit)
+SS      302.4 ps                              within 39.8 ps of the mean
+TT      230.3 ps                              within 50 ps (sign-off limit)
+FF      189.3 ps                              within 50 ps (sign-off limit)
 ======  ====================================  ==============================
 
-These are sign-off's figures for run c2 (release 1.1), with the clock pin driven by a ``BUFx4_ASAP7_75t_L``. The Liberty models of the
+These are sign-off's figures for run c3 and its Vt ECO run vt3 (release 1.2), with the clock pin driven by a ``BUFx4_ASAP7_75t_L``. The Liberty models of the
 hand-off set carry the same tree as clock-tree-path arcs, which your timer applies when the clock is propagated.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is timed like a configuration input, so if your reset source is
@@ -216,12 +216,12 @@ reports after stitching.
 constant in both modes, so the tree is timed in neither, and it was measured on its own (``make mode_report``, run c1,
 extracted):
 
-======  ===========================  ================  ==============================
+======  ============================  ================  =======================
 Corner  Insertion delay (latest pin)  Slew at the pins  Latest pin
-======  ===========================  ================  ==============================
-SS      2,984 ps                     258 ps            ``u_eq_gate/u_cell/SE``
-FF      1,782 ps                     206 ps            ``u_eq_gate/u_cell/SE``
-======  ===========================  ================  ==============================
+======  ============================  ================  =======================
+SS      2,984 ps                      258 ps            ``u_eq_gate/u_cell/SE``
+FF      1,782 ps                      206 ps            ``u_eq_gate/u_cell/SE``
+======  ============================  ================  =======================
 
 ``scan_en`` must therefore be stable at the pin at least 3.1 ns before the edge of ``clk`` at which the block captures,
 and before the first shift edge after a capture. At 100 MHz that leaves the test controller the 3.0 ns of the table

@@ -84,7 +84,7 @@ utilization, the keep-out, pin sides, macro orientation, the scan chains and the
 The picture below shows the routed database of release 1.1 (run vt2, the Vt ECO of run c2) with every standard cell
 coloured by its unit, beside the six register files and the keep-out, and without the supply wiring or the routing
 (``make unit_image UNIT_IMAGE_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb UNIT_IMAGE_FILE=runs/c2_units.png``;
-run c1's is ``runs/c1_units.png``). Note that the lanes do not keep their planned order from north to south, and that
+run c1's is ``runs/c1_units.png``; release 1.2's run c3 has the same placement). Note that the lanes do not keep their planned order from north to south, and that
 most cells of equalizer groups 1 and 3 lie east of the east tap column, away from its pins.
 
 .. image:: ../runs/c2_units.png
@@ -270,8 +270,9 @@ south-east corner, are about 200 um of route from the entry.
   pins, fed by a tap buffer beside the tree net whose arrival, with the wire between them, puts the macro the advance
   above ahead of its domain's flops. The burst macros at the east edge take an early net near the root that way.
 * Register skew stays within 30 ps at SS (plan), and the port registers stay within 30 ps of the mean arrival, from
-  which the port budgets count. Run c2 reads 67.8 ps of register skew at SS routed and its port registers within
-  38.6 ps of their mean (sign-off); the skew stays open (``signoff/pending``).
+  which the port budgets count. Run c3 reads 68.7 ps of register skew at SS routed and its port registers within
+  39.8 ps of their mean (sign-off); the skew stays open (``signoff/pending``) after three attempts, the last a second
+  balancing pass on global-route parasitics (``runs/r22_tree_trial.rst``).
 * Clock-pin slew is at most 60 ps at the typical corner (target).
 
 The shift mode uses the same tree at 100 MHz, where hold at FF is the only concern.

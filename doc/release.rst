@@ -1,3 +1,64 @@
+Release 1.2
+===========
+
+Release 1.2 of ``scrx`` delivers the block as the Vt recovery ECO (run vt3) of run c3, with its hand-off views. Run c3
+is one ``make signoff`` in one piece from a clean checkout at commit ``9da009b``, with an empty ``build/`` and 12
+threads: the flow to GDS, the repair ECO with its full route, ``signoff run`` of ``scrx`` on the ECO's database, the Vt
+recovery ECO and ``signoff run`` of ``scrx_eco`` on it, then the project's own checks, in 3 hours 12 minutes
+(``runs/r23_c3_make_signoff.rst``). Both levels read **SIGNOFF PASS**: ``scrx`` on run c3 (28 passed) and
+``scrx_eco`` on run vt3 (29 passed). Of the project's own checks only ``make skew_report`` fails, on the plan's own
+clock figures, which ``signoff/pending`` lists.
+
+Release 1.1 (tag ``v1.1``) was signed off on the same flow, with its later stages run by hand after the repair ECO
+stopped; release 1.2 has the same RTL, constraints and flow and is the first release that ``make signoff`` made
+whole.
+
+What changed since release 1.1
+------------------------------
+
+* The repair ECO routes every net again from its guides (``ECO_ROUTE=full``), and ``make signoff`` signs off the
+  ECO's database: in run c3 it added two hold buffers and routed with no router violation in 30 minutes
+  (``runs/r17_eco_route.rst``, ``runs/r23_c3_make_signoff.rst``).
+* The full route costs 1.5 ps of setup and 0.8 ps of hold at FF against run c2; no other sign-off figure moves by more
+  than its last digit.
+* A third attempt at the plan's clock figures, a second balancing pass on global-route parasitics with repeaters on
+  the macros' clock taps, was tried on run c2's global route and is recorded (``runs/r22_tree_trial.rst``); it is not
+  part of the flow.
+
+What is delivered
+-----------------
+
+* The RTL, its testbench, reference model and bench cases, and the constraints of both modes.
+* The flow that rebuilds run c3 and run vt3 from a clean checkout (``make signoff``).
+* The hand-off views of run vt3 (``make handoff HANDOFF_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb`` after
+  ``make signoff``): GDS, LEF, Liberty at SS and FF (each written in a session with its own corner alone, from the
+  constraints without a driving cell on ``clk``), the netlist with and without supply pins, SPEF and the SDC of each
+  mode, each Liberty model read back with the LEF as a macro of an empty top. They are built, not kept in the
+  repository. :doc:`integration` says how to use them.
+
+What is closed
+--------------
+
+* Function: the bench passes on the RTL and on the final netlists of both databases, with 100% line and branch
+  coverage, and 29 of 30 and 17 of 20 mutants caught. Equivalence, crossings, structure and the RTL check pass.
+* Timing: setup at SS +17.0 ps in ``func`` and +6.67 ns in ``shift``; hold +3.3 ps at FF, +6.6 ps at TT and +15.1 ps
+  at SS in both modes; after the Vt ECO, setup +17.3 ps and hold at FF +9.4 ps. The port registers lie within
+  39.8 ps of their mean arrival.
+* Layout: the fixed outline, the keep-out, signals on M2 to M7, a clean router, and sign-off's routing, grid, macros,
+  placement, drc and lvs checks. Static drop 1.60% on VDD and 1.26% on VSS.
+* The Vt recovery ECO: 35.00% of the cells are RVT and 0.51% SLVT, with no placement, wire or clock-tree cell changed
+  (sign-off ``frozen``); the block's leakage at TT fell from 0.911 to 0.884 mW.
+* Power: 119.8 mW on the bench workload at TT before the Vt ECO and 118.8 mW after it, with each register file
+  taken at 3 mW.
+
+What is open
+------------
+
+* The plan's own clock figures: register skew 68.7 ps at SS against 30 ps, and the latest macro 18.4 ps ahead of the
+  flops at FF against 40 ps, after three attempts (``signoff/pending``). Sign-off's clock and port checks pass.
+* Utilization is 52.4% on the locked outline against 54%.
+* The hand-off LEF has not been read by a top-level router, and its Liberty models are nominal (no OCV).
+
 Release 1.1
 ===========
 

@@ -121,8 +121,9 @@ What is not covered
 * The shift is simulated at zero delay. Shift timing rests on sign-off's ``shift`` mode.
 * The Liberty models of the hand-off views carry no OCV derate. The LEF and both models are read back into an empty
   top by ``make handoff``, but no top-level router has used the LEF.
-* ``make signoff`` ran from a clean checkout (run c2), but stopped at its repair ECO stage, whose incremental route
-  did not close; the later stages were run by hand on run c2's routed database (``runs/r21_c2_signoff.rst``).
+* ``make signoff`` ran in one piece from a clean checkout (run c3, ``runs/r23_c3_make_signoff.rst``); it reports one
+  missed check, ``make skew_report``, on the plan's own clock figures. Run c2 before it stopped at its repair ECO
+  stage, whose incremental route did not close (``runs/r21_c2_signoff.rst``).
 * ``make skew_report`` timed routed databases on pin loads alone until run c2 showed it (``runs/r19_tree_balance.rst``);
   run c1's routed skew figures came from that fault.
 * Three mutants of the control logic and one of the clock gates survive the bench (sign-off ``mutants``: 29 of 30 and

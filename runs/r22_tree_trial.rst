@@ -1,5 +1,5 @@
 The tree balanced again on global-route parasitics (trial on run c2)
-===================================================================
+====================================================================
 
 Two attempts have missed the plan's clock figures so far: the balancing of ``flow/clock_balance.tcl`` on clock wires
 estimated on M5 (run c1, ``runs/r12`` and ``runs/r13``), and the same balancing on clock wires estimated with the

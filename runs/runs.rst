@@ -6,34 +6,38 @@ at SS (setup) and FF (hold) in the ``func`` mode, from the flow's own reports. A
 measured. The DRC column is the router's own count at the end of detailed routing. Sign-off figures are in the run
 records.
 
-======  =======  =================  ================  ===========  ========  ========  =======  ===================
-Run     Commit   Stage reached      WNS / TNS (ps)    Hold (ps)    Overflow  DRC       Cells    Area (um2)
-======  =======  =================  ================  ===========  ========  ========  =======  ===================
-r01     a47b123  floorplan (fails)  -                 -            -         -         167.8k   22,218 (synthesis)
-r02 E2  a47b123  synthesis          -                 -            -         -         125.6k   16,300 (synthesis)
-r02 E3  a47b123  synthesis          -                 -            -         -         121.0k   16,300 (synthesis)
-r02 E4  a47b123  synthesis          -                 -            -         -         115.2k   15,600 (synthesis)
-t1      0a8392a  placement          -151.3 / -22,586  -19.5        3.43%     -         101.4k   14,235 (53%)
-t2      0a8392a  placement          -46.7 / -951      -19.6        3.22%     -         116.0k   17,068 (58.5%)
-t2      0a8392a  global route       +0.032 / 0        +10.0        0         -         -        -
-t2      0a8392a  routed, sign-off   -14.7 / -26.3     -2.4         0         0         125.2k   16,666 (62.7%)
-t3      fc939cb  tree (trial)       +0.111 / 0        +10.0        -         -         -        -
-t3      fc939cb  global route       +0.071 / 0        +10.0        0         -         -        -
-t4      86a6744  synthesis          -                 -            -         -         113.4k   15,739 (synthesis)
-t2e     d9d4efd  ECO (stopped)      -14.7 / -26.3     -2.4         -         >1.0M     -        -
-t2h     d141fbb  ECO trial (stop)   -14.7 / -26.3     -2.4         -         0 at 20%  -        -
-c1      d141fbb  placement          -41.1 / -         -            -         -         112.0k   16,719 (49.4%)
-c1      d141fbb  tree               +0.222 / 0        +15.0        -         -         -        -
-c1      d141fbb  global route       +0.017 / 0        +15.0        0         -         119.3k   -
-c1      d141fbb  routed, sign-off   +15.8 / 0         -4.3         0         0         123.5k   16,117 (52.0%)
-c1 ECO  d513f99  ECO (stopped)      +15.8 / 0         -4.3         -         0.97M     -        -
-c2      3fc07ae  tree               +0.074 / 0        +15.0        -         -         120.3k   -
-c2      3fc07ae  global route       -0.700 / -        +15.0        0         -         121.1k   -
-c2      3fc07ae  routed, sign-off   +18.5 / 0         +4.1         0         0         125.3k   16,240 (52.4%)
-c2 ECO  3fc07ae  ECO (stopped)      +18.5 / 0         +4.1         -         62        -        -
-c2 ECOf 67b3141  ECO, full route    +17.0 / 0         +3.3         -         0         -        -
-vt2     3fc07ae  Vt ECO, sign-off   +18.8 / 0         +10.1       0         0         125.3k   16,240 (52.4%)
-======  =======  =================  ================  ===========  ========  ========  =======  ===================
+=======  =======  =================  ================  =========  ========  ========  ======  ==================
+Run      Commit   Stage reached      WNS / TNS (ps)    Hold (ps)  Overflow  DRC       Cells   Area (um2)
+=======  =======  =================  ================  =========  ========  ========  ======  ==================
+r01      a47b123  floorplan (fails)  -                 -          -         -         167.8k  22,218 (synthesis)
+r02 E2   a47b123  synthesis          -                 -          -         -         125.6k  16,300 (synthesis)
+r02 E3   a47b123  synthesis          -                 -          -         -         121.0k  16,300 (synthesis)
+r02 E4   a47b123  synthesis          -                 -          -         -         115.2k  15,600 (synthesis)
+t1       0a8392a  placement          -151.3 / -22,586  -19.5      3.43%     -         101.4k  14,235 (53%)
+t2       0a8392a  placement          -46.7 / -951      -19.6      3.22%     -         116.0k  17,068 (58.5%)
+t2       0a8392a  global route       +0.032 / 0        +10.0      0         -         -       -
+t2       0a8392a  routed, sign-off   -14.7 / -26.3     -2.4       0         0         125.2k  16,666 (62.7%)
+t3       fc939cb  tree (trial)       +0.111 / 0        +10.0      -         -         -       -
+t3       fc939cb  global route       +0.071 / 0        +10.0      0         -         -       -
+t4       86a6744  synthesis          -                 -          -         -         113.4k  15,739 (synthesis)
+t2e      d9d4efd  ECO (stopped)      -14.7 / -26.3     -2.4       -         >1.0M     -       -
+t2h      d141fbb  ECO trial (stop)   -14.7 / -26.3     -2.4       -         0 at 20%  -       -
+c1       d141fbb  placement          -41.1 / -         -          -         -         112.0k  16,719 (49.4%)
+c1       d141fbb  tree               +0.222 / 0        +15.0      -         -         -       -
+c1       d141fbb  global route       +0.017 / 0        +15.0      0         -         119.3k  -
+c1       d141fbb  routed, sign-off   +15.8 / 0         -4.3       0         0         123.5k  16,117 (52.0%)
+c1 ECO   d513f99  ECO (stopped)      +15.8 / 0         -4.3       -         0.97M     -       -
+c2       3fc07ae  tree               +0.074 / 0        +15.0      -         -         120.3k  -
+c2       3fc07ae  global route       -0.700 / -        +15.0      0         -         121.1k  -
+c2       3fc07ae  routed, sign-off   +18.5 / 0         +4.1       0         0         125.3k  16,240 (52.4%)
+c2 ECO   3fc07ae  ECO (stopped)      +18.5 / 0         +4.1       -         62        -       -
+c2 ECOf  67b3141  ECO, full route    +17.0 / 0         +3.3       -         0         -       -
+vt2      3fc07ae  Vt ECO, sign-off   +18.8 / 0         +10.1      0         0         125.3k  16,240 (52.4%)
+c2t      7d1f4a5  tree trial (GRT)   -                 -          -         -         -       -
+c3       9da009b  routed             +18.5 / 0         +4.1       0         0         125.3k  16,240 (52.4%)
+c3 ECO   9da009b  ECO, sign-off      +17.0 / 0         +3.3       0         0         125.3k  16,240 (52.4%)
+vt3      9da009b  Vt ECO, sign-off   +17.3 / 0         +9.4       0         0         125.3k  16,240 (52.4%)
+=======  =======  =================  ================  =========  ========  ========  ======  ==================
 
 Records of the runs that decided something:
 
@@ -58,3 +62,5 @@ Records of the runs that decided something:
 * ``r19_tree_balance.rst``: the clock-wire estimate, a fault in the skew measurement, and run c2's tree.
 * ``r20_ir_drop.rst``: where run c1's drop built up, the grid and bumps that cure it, and run c2's drop.
 * ``r21_c2_signoff.rst``: run c2, ``make signoff`` from a clean checkout, and the sign-off of both levels.
+* ``r22_tree_trial.rst``: a second balancing pass on global-route parasitics and repeaters on the macro taps, tried on run c2.
+* ``r23_c3_make_signoff.rst``: run c3, ``make signoff`` in one piece from a clean checkout, both levels signed off.
