@@ -133,5 +133,15 @@ The project's own checks
 Hand-off
 --------
 
-``make handoff HANDOFF_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb`` built the views of run vt3 and read the
-LEF back with each Liberty model as a macro of an empty top (see the release notes of release 1.2).
+``make handoff HANDOFF_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb``, in the same clone after ``make
+signoff``, built the views of run vt3 in 5 minutes: GDS, LEF (obstructions on M1 to M8, supply pins on M9), the
+netlist with and without supply pins, SPEF, a Liberty model at SS and one at FF (each in a session with its own corner
+alone) and the SDC of each mode, and read the LEF back with each model as a macro of an empty top::
+
+   PASS: every view written
+   PASS: scrx_ss.lib and scrx.lef read back as a macro
+   PASS: scrx_ff.lib and scrx.lef read back as a macro
+
+The read-back's sample hold path at FF shows the model's hold requirement at an input, 40.69 ps (39.38 ps in
+release 1.1's views), which the top must meet at the pin; the empty top gives its input no delay, so the sample path
+reads it as a miss. That path shows the model, and is no check of the block.
