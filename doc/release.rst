@@ -22,8 +22,8 @@ What changed since release 1.1
 * The full route costs 1.5 ps of setup and 0.8 ps of hold at FF against run c2; no other sign-off figure moves by more
   than its last digit.
 * A third attempt at the plan's clock figures, a second balancing pass on global-route parasitics with repeaters on
-  the macros' clock taps, was tried on run c2's global route and is recorded (``runs/r22_tree_trial.rst``); it is not
-  part of the flow.
+  the macros' clock taps, was tried on a copy of run c2 and routed: 49.2 ps of register skew at SS and 19.9 ps of
+  macro advance (``runs/r22_tree_trial.rst``). It is not part of the flow.
 
 What is delivered
 -----------------

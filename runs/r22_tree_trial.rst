@@ -68,22 +68,42 @@ A variant that moved every flop later than the target plus the window one level 
 the net feeding its leaf buffer) made the late end worse (max 394.9 ps at SS): the 40 or so flops moved onto each upper
 net loaded it and slowed every branch below it. It is left in the script behind ``TRIAL_LATE=1`` and is not used.
 
-What the trial does not show
-----------------------------
+The trial routed
+----------------
 
-- The routed figures. Run c2's skew grew from 52.5 ps at global route to 67.8 ps routed, so the trial's 38.5 ps is no
-  promise of a routed figure under 30 ps. The trial database was not detail-routed: each detailed route of this block
-  takes about 50 minutes at 39 to 41 GB, which could not run beside the release run.
-- Hold and setup after the change. The trial added 269 clock buffers and ran no timing repair; the flow would repair
-  hold after the pass.
+After the release run had finished, the trial database was detail-routed by the flow's own step (``make
+do-5_2_route`` of the platform's flow, 12 threads, in a work folder of its own with the trial's database as
+``5_1_grt.odb``): no router violation after 30 minutes, 38.4 GB at its peak. ``make skew_report`` then extracted the
+routed wires and read::
+
+   SS flop skew 49.2 ps, latest macro clock pin 30.2 ps ahead of the flop mean
+   FF flop skew 33.0 ps, latest macro clock pin 19.9 ps ahead of the flop mean
+   SS early flop  300.9 ps u_eq/g_group[2].u_group/term_re[0][45]$_DFF_P_/CLK
+   SS late flop   350.1 ps cfg_word_data[10]$_DFF_P_/CLK
+   FAIL: register skew at SS is 49.2 ps, over the limit of 30 ps
+   FAIL: macro clock pins lead the flop mean at FF by 19.9 ps, under the 40 ps needed
+
+=====================================  ==============  ==============  ====================  =================
+Routed and extracted                   Skew at SS      Skew at FF      Latest macro ahead    Insertion at SS
+                                                                       at FF                 (latest flop)
+=====================================  ==============  ==============  ====================  =================
+Run c2 as built (r19)                  67.8 ps         49.4 ps         20.0 ps               348.4 ps
+Run c3, after the repair ECO (r23)     68.7 ps         46.3 ps         18.4 ps               349.0 ps
+Trial, routed                          49.2 ps         33.0 ps         19.9 ps               350.1 ps
+=====================================  ==============  ==============  ====================  =================
+
+Routed, the second pass takes 18.6 ps off the register skew at SS: lane 0's early flops (280.3 ps in run c3) now
+arrive at 300.9 ps or later, and the late end, the top-level port registers, stays at 350 ps. The repeaters gave the
+burst macros nothing once routed (178.8 ps at FF against 175.9 ps in run c3): the global route's estimate of their
+long wire did not hold. Hold and setup of the routed trial were not read, and no timing repair followed the pass.
 
 Outcome
 -------
 
-Third attempt, judged at global route: register skew 52.5 to 38.5 ps at SS and macro advance 14.1 to 25.1 ps at FF,
-both still short of the plan (30 ps and 40 ps). The figures stay in ``signoff/pending`` with run c2's routed reading.
-What limits them is the late end of the tree, the port registers, which only a tree that clocks them earlier (their
-own branch from nearer the root, or port balancing aimed at the register mean rather than at the latest port
-register) can move, and for the macros a source earlier than the register tree's root. The pass is not built into the
-flow: a flow change needs a whole rebuild to GDS to be judged, routed, and the release run of this commit uses the flow
-as it stands.
+Third attempt: register skew 67.8 to 49.2 ps at SS routed (52.5 to 38.5 ps at global route), and macro advance
+unchanged at 19.9 ps routed (14.1 to 25.1 ps at global route); both still short of the plan (30 ps and 40 ps). The
+figures stay in ``signoff/pending`` with run c3's routed reading. What limits them is the late end of the tree, the
+port registers, which only a tree that clocks them earlier (their own branch from nearer the root, or port balancing
+aimed at the register mean rather than at the latest port register) can move, and for the macros a source earlier
+than the register tree's root. The pass is not built into the flow: a flow change needs a whole rebuild to GDS and a
+sign-off to be judged, with its hold repair, and the release run of this session used the flow as it stands.

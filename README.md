@@ -67,7 +67,7 @@ Open:
 - The plan's own clock figures: register skew 68.7 ps at SS against 30 ps, and the latest macro 18.4 ps ahead of the
   flops at FF against 40 ps (run c3). Three attempts have missed them: balancing on M5 estimates (run c1), on the
   routed layer mix (run c2, `runs/r19`), and a second balancing pass on global-route parasitics with repeaters on the
-  burst macros' clock taps, tried on run c2's global route (38.5 ps and 25.1 ps there, not routed, `runs/r22`). The
+  burst macros' clock taps, tried on a copy of run c2 and routed (49.2 ps of skew at SS and 19.9 ps of advance, `runs/r22`). The
   late end of the tree is the top-level port registers, and the burst macros need a clock source earlier than the
   register tree's root. `make skew_report` fails on them, so `make signoff` reports one missed check. Sign-off's own
   clock checks pass.
