@@ -33,7 +33,7 @@ c2       3fc07ae  routed, sign-off   +18.5 / 0         +4.1       0         0   
 c2 ECO   3fc07ae  ECO (stopped)      +18.5 / 0         +4.1       -         62        -       -
 c2 ECOf  67b3141  ECO, full route    +17.0 / 0         +3.3       -         0         -       -
 vt2      3fc07ae  Vt ECO, sign-off   +18.8 / 0         +10.1      0         0         125.3k  16,240 (52.4%)
-c2t      7d1f4a5  tree trial, routed -                 -          -         -         0         -       -
+c2t      7d1f4a5  tree trial routed  -                 -          -         -         0         -       -
 c3       9da009b  routed             +18.5 / 0         +4.1       0         0         125.3k  16,240 (52.4%)
 c3 ECO   9da009b  ECO, sign-off      +17.0 / 0         +3.3       0         0         125.3k  16,240 (52.4%)
 vt3      9da009b  Vt ECO, sign-off   +17.3 / 0         +9.4       0         0         125.3k  16,240 (52.4%)
