@@ -77,7 +77,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model checks, bench cases up to date, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), the four-state reset simulation, the LMS latency check and the gated-clock check beside the flow through global placement, then its constraint, floorplan and scan checks and `signoff run --early` on the placed database (9 minutes on a clean clone at commit `a239c51`, beside two sign-off runs) |
+| `bash .ci/run` | The test command: model checks, bench cases up to date, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), the four-state reset simulation, the LMS latency check and the gated-clock check beside the flow through global placement, then its constraint, floorplan and scan checks and `signoff run --early` on the placed database (9 minutes on a clean clone at commit `dc19c6d`) |
 | `make cases` | Writes the bench cases from the reference model (`model/gen_cases.py`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | The flow stages into `build/flow` |
 | `make eco ECO_FROM=...` | The repair ECO on a routed run, into `build/flow_eco`; `ECO_ROUTE=full` (default) routes every net again from its guides, `ECO_ROUTE=incremental` only the patch's nets (`runs/r17_eco_route.rst`) |
