@@ -173,8 +173,15 @@ if {$rerouted == 0} {
         }
         puts "ECO: $label route, $routed_nets signal nets keep their wires, $open_nets have none"
         set start [clock seconds]
+        # The router's error leaves only its code ("DRT-1231") as the Tcl result; the pin that it names is in the
+        # message text, so the router's output is also kept in a string and searched for it
+        utl::teeStringBegin
         set failed [catch {detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
             -verbose 1 {*}$::eco_drt_args} message]
+        set output [utl::teeStringEnd]
+        if {$failed && [regexp {Pin (\S+) does not have access point} $output line]} {
+            set message "$message: $line"
+        }
         set seconds [expr {[clock seconds] - $start}]
         set violations 0
         if {[file exists $report]} {
@@ -222,10 +229,15 @@ if {$rerouted == 0} {
                     break
                 }
                 if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+                    puts "ECO: incremental$attempt route left no pin without an access point to retry on ($message)"
                     break
                 }
-                set pin [string map {\\ {}} $pin]
-                set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+                # The router prints the database's name, whose brackets may or may not carry backslashes
+                set inst_name [join [lrange [split $pin /] 0 end-1] /]
+                set inst [$block findInst $inst_name]
+                if {$inst eq "NULL"} {
+                    set inst [$block findInst [string map {\\ {}} $inst_name]]
+                }
                 set net NULL
                 if {$inst ne "NULL"} {
                     set iterm [$inst findITerm [lindex [split $pin /] end]]

@@ -91,6 +91,10 @@ foreach line [lrange $lines 1 end] {
     if {$inst eq "NULL"} {
         set inst [$block findInst [string map {\\ {}} $name]]
     }
+    if {$inst eq "NULL"} {
+        # Sign-off writes bus bits plainly, the database keeps them escaped
+        set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
     if {$inst eq "NULL" || ![string is double -strict [lindex $fields $total_column]]} {
         incr unread
         if {$unread <= 5} {
