@@ -123,15 +123,17 @@ Bench runs are runs of the top-level testbench, named by their ``test`` argument
      - High
      - One clock-gate wrapper per region that a gated unit covers, all on the unit's one enable: two per lane and one
        per equalizer multiply group, each at its region's tap. Only the gate instances change in the RTL.
-     - ``make skew_report`` by gate and by region at global route and routed (``runs/r24_designed_tree.rst``); the
-       bench, ``make clock_gates`` on all twelve gates, and sign-off's ``equiv`` and ``rtl``
+     - ``make skew_report`` by gate and by region at global route (``runs/r24_designed_tree.rst``) and routed in run
+       f1 (``runs/r26_f1_make_signoff.rst``: the twelve gates' means within 322.9 to 337.0 ps at SS, register skew
+       28.5 ps); the bench, ``make clock_gates`` on all twelve gates, and sign-off's ``equiv`` and ``rtl``
    * - R15
      - One buffer level above the local trees gives the macros too little lead: a level is 24 ps at SS and 14 ps at
        FF, less than the 18.4 ps that run c3's tree gives, against 40 ps at FF planned and a 55 ps derated input hold.
      - High
      - The macro's clock leaves its tap or gate ahead of the register tree, at least 70 ps before the registers'
        target at SS, set as a delay, and a macro and its pin registers share one tap.
-     - ``make skew_report`` macro lead at SS and FF, routed; sign-off's hold at FF in both modes
+     - ``make skew_report`` macro lead at SS and FF, routed in run f1: 66.5 ps at SS but 23.4 ps at FF, short of the
+       40 ps planned (``signoff/pending``); sign-off's hold at FF in both modes passes (+2.9 ps)
    * - R16
      - The south-west tap of a 4 x 4 grid lands at (27.6, 19.7) um, inside the keep-out. Lane 3's band beside the
        keep-out would sit at 69 to 77%, and the four lanes need 13,130 um2 at 54% where x 0 to 88 less the keep-out
@@ -147,7 +149,8 @@ Bench runs are runs of the top-level testbench, named by their ``test`` argument
        macro's clock, which undoes the lead.
      - Medium
      - No region boundary runs through a pin channel, and a macro and its pin registers are fed from one tap.
-     - ``make skew_report`` by macro against the registers at its pins, routed
+     - ``make skew_report`` by macro against the registers at its pins, routed in run f1: every macro leads its pin
+       registers, by 67.0 to 113.7 ps at SS and 20.7 to 56.4 ps at FF
 
 At 5 or 6 taps per filter the taps are 10 bits wide, so the smallest change that an update can make is 1/256 of the
 unit tap instead of 1/16384. The small step sizes that a converged equalizer needs then round every update to zero.

@@ -273,7 +273,7 @@ Root               ``BUFx24`` at the core centre (110.3, 78.8 um), moved off the
 Trunk              One net from the root to every tap, with twice the spacing of a signal wire, 0.16 um wide
                    on M6 and M7 (the next width of those layers' width table) and of default width below,
                    since a doubled width is in no layer's table (run e1, ``runs/r25``)
-Taps               ``BUFx12f``, one for each region that has sinks (14 in run e1), each at the centre of its
+Taps               ``BUFx12f``, one for each region that has sinks (14 in runs e1 and f1), each at the centre of its
                    region's sinks and never in the keep-out
 Regions            Five columns: the two halves of the lane bands (x 0 to 45 and 45 to 95.7 um), the west macro
                    column to the middle of the multiply groups (95.7 to 137.1 um), from there to east of the east
@@ -295,10 +295,13 @@ placement parasitics, before the global route on a trial global route, and in th
 extracted parasitics. Arrivals are measured without the OCV derate.
 
 The plan asks for the target to be no later than run c3's mean flop arrival at SS (311.5 ps), because the insertion
-delay also costs the output ports and the derate. The structure does not reach it: the taps stand 130 to 180 ps after
-the pin at SS on a trial global route, and the largest gated trees (the equalizer's group 0 with the shared pipeline,
-1,721 flops over about 70 um) add about 190 ps below their gates. Run e1's figures are in ``runs/runs.rst`` and
-``signoff/pending``.
+delay also costs the output ports and the derate. The structure does not reach it: routed and extracted (run f1,
+``runs/r26``) the taps stand 118 to 179 ps after the pin at SS, the gated trees take 150 to 200 ps below their taps,
+and the common target, 333.1 ps, is set by the tap macros' 70 ps lead. Run f1 meets the register skew of 30 ps at SS
+(28.5 ps) and misses the macros' 40 ps at FF (23.4 ps): each tap macro's clock comes about 120 ps after its tap
+through its gate, a ``BUFx8`` and the wire, and keeps only 0.35 of its SS lead at FF. The trunk is one net from the
+root to every tap, 10.6 to 136.9 um long; its lengths are not equal, and the delay chains make up the difference. Both
+misses are in ``signoff/pending``.
 
 * The tree uses LVT buffers only. The Vt recovery ECO leaves every cell of the clock path alone, the gates included.
 * Clock wires are estimated with the resistance and capacitance of the layer mix that the router gives them (M2 to M6,

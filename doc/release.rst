@@ -2,11 +2,23 @@ Release 1.3 (not released)
 ==========================
 
 Release 1.3 is to deliver the designed clock structure (feeder, root, trunk and taps, twelve region gates, trimmed
-local trees, lane bands) and the incremental route of the repair ECO. It is not released: its first ``make signoff``
-from a clean checkout (run e1, commit ``c449469``, ``runs/r25_e1_release_run.rst``) was stopped in detailed route,
-which the trunk's doubled wire width kept from converging, and the trunk rule has been changed since without a routed
-run. No routed, signed-off figure of the structure exists, and release 1.2 below stays the release; the tag ``v1.2``
-still builds it. The structure's figures on the global route are in the README and ``runs/r24_designed_tree.rst``.
+local trees, lane bands) and the incremental route of the repair ECO. It is not released, and release 1.2 below stays
+the release.
+
+Its ``make signoff`` from a clean checkout of commit ``96e59f6``, run f1 (``runs/r26_f1_make_signoff.rst``), went
+through in one piece in 3 hours 33 minutes with 12 threads. The flow routed with no router violation, the repair ECO
+added 40 hold buffers and routed every net again with no violation, and the Vt recovery ECO (run vt-f1) reached
+35.00% RVT with 0.81% SLVT. Both sign-off runs of ``make signoff`` failed on ``record`` alone: ``runs/signoff.csv``
+held run c2's figures, and the structure routes 456,785 um of wire against 421,234 um. ``signoff run --record`` on
+the same databases then read SIGNOFF PASS for ``scrx`` on run f1 and for ``scrx_eco`` on run vt-f1, and
+``runs/signoff.csv`` holds their figures.
+
+Against release 1.2, run f1 has register skew of 28.5 ps at SS (68.7 ps), the port registers within 13.2 ps of their
+mean (39.8 ps), a clock network of 14.36 mW (17.2 mW) and a block of 117.8 mW (119.8 mW) on the workload at TT, for
+setup +15.0 ps (+17.0) and hold at FF +2.9 ps (+3.3). Two of the plan's own figures miss after three recorded
+attempts of the structure, and that keeps it from release: the latest tap macro leads the flop mean by 23.4 ps at FF
+against 40 ps, and the mean flop arrives 332.1 ps after the pin at SS against run c3's 311.5 ps (``signoff/pending``).
+``make skew_report`` fails on the first. No hand-off views of run vt-f1 were built.
 
 Release 1.2
 ===========

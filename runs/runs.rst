@@ -42,6 +42,10 @@ d5       3ed4241  placement          -                 -          -         -   
 d5       3ed4241  global route       0.000 / 0         +15.0      0         -         -       -
 e1       c449469  global route       0.000 / 0         +15.0      0         -         -       -
 e1       c449469  route (stopped)    -                 -          -         9 at 57   -       -
+f1       96e59f6  global route       +0.075 / 0        +15.0      0         -         121.2k  -
+f1       96e59f6  routed             +9.5 / 0          -6.1       0         0         125.4k  -
+f1 ECO   96e59f6  ECO, sign-off      +15.0 / 0         +2.9       0         0         125.5k  16,192 (52.2%)
+vt-f1    96e59f6  Vt ECO, sign-off   +15.2 / 0         +5.4       0         0         125.5k  16,192 (52.2%)
 =======  =======  =================  ================  =========  ========  ========  ======  ==================
 
 Records of the runs that decided something:
@@ -73,3 +77,6 @@ Records of the runs that decided something:
   of the working tree between commits ``887b4ca`` and ``d6ae2d1``).
 * ``r25_e1_release_run.rst``: run e1, ``make signoff`` of the designed structure, stopped in a detailed route that the
   trunk's doubled width kept from converging, and the trunk rule that replaces it.
+* ``r26_f1_make_signoff.rst``: run f1, ``make signoff`` of the designed structure in one piece: routed clean, both
+  levels signed off once their figures were recorded, register skew 28.5 ps at SS; the macros' lead at FF and the
+  insertion delay miss.
