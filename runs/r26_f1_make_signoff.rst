@@ -203,7 +203,16 @@ trial global route, f1 routed with the ECO's trim on extracted parasitics), and 
 Record
 ------
 
-(Filled in below from the two ``--record`` runs.)
+The two ``--record`` runs on run f1's databases (``runs/excerpts/f1_signoff_record.txt``,
+``runs/excerpts/vt-f1_signoff_record.txt``)::
+
+   N/A   record       13 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS scrx: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS scrx_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Every other check gave the same verdict as in ``make signoff``. ``runs/signoff.csv`` now holds run f1's and run
+vt-f1's figures, so ``record`` in the next run compares against them. A ``make signoff`` of a commit with this file
+has not been run in one piece.
 
 After the run
 -------------
