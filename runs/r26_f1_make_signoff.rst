@@ -214,6 +214,33 @@ Every other check gave the same verdict as in ``make signoff``. ``runs/signoff.c
 vt-f1's figures, so ``record`` in the next run compares against them. A ``make signoff`` of a commit with this file
 has not been run in one piece.
 
+The ECO's incremental route, tried again
+----------------------------------------
+
+With the fix of commit ``e9d7761`` (the router's output captured with ``utl::teeStringBegin`` and searched for the
+pin), ``make eco`` ran again on run f1's routed database (12 threads, its own build folder). Its edits were the same
+(40 cells added, 13 removed, 93 nets to route), and the retry now works::
+
+   ECO: incremental1 route took 405 s, stopped: DRT-1231: Pin u_eq/g_group\[0\].u_group/product_re_low\[0\]\[20\]$_DFF_P_/SE does not have access point, 0 violations
+   ECO: DRT-1231 on net17189, an untouched net: its wire goes and its guides come back
+   ECO: incremental2 route, 120334 signal nets keep their wires, 162 have none
+
+The second try passed pin access but did not converge. Violations after each iteration::
+
+   225 189 185 185 178 178 178 178 178 178
+
+   Viol/Layer          M1     M2
+   Metal Spacing       87     90
+   Short                0      1
+
+It was stopped after 33 minutes (ten iterations, 42 GB peak), longer than the whole full route of the run (43
+minutes) would have left. Cause, as far as read: the untouched nets keep their wires but lose their guides, so the
+router cannot rip up a neighbour of a new hold buffer, and the spacing conflicts between the new cells' M1 and M2
+access and the kept wires stay. The ORFS notes report the same kind of retry routing 40 hold buffers clean in 15
+minutes where the router could move neighbours. The next step is to keep the guides, and free the wires, of the nets
+within a few rows of each changed cell, so that the router can move them; that has not been written. Until then the
+full route is what closes the ECO (run f1: 2,582 s, no violation), after the incremental tries fail.
+
 After the run
 -------------
 
