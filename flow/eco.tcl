@@ -205,12 +205,12 @@ if {$rerouted == 0} {
         return $cleared
     }
 
-    # ECO_ROUTE incremental (the default): keep the wires of every untouched net and drop its guides, so that only
+    # ECO_ROUTE incremental (full is the default, runs/r26): keep the wires of every untouched net and drop its guides, so that only
     # the patch's nets reach the router. A pin without an access point on an untouched net (DRT-1231, runs/r17) puts
     # that net's guides back and its wire away for another try, up to three. If the route still stops or leaves a
     # violation, every wire is destroyed and every guide put back, and the whole design is routed again (ECO_ROUTE
     # full does that from the start).
-    set route_mode [expr {[env_var_exists_and_non_empty ECO_ROUTE] ? $::env(ECO_ROUTE) : "incremental"}]
+    set route_mode [expr {[env_var_exists_and_non_empty ECO_ROUTE] ? $::env(ECO_ROUTE) : "full"}]
     if {$route_mode ni {full incremental}} {
         error "ECO: ECO_ROUTE is $route_mode, not full or incremental"
     }

@@ -241,8 +241,10 @@ handoff_readback:
 ECO_FROM  ?= $(FLOW_BUILD)
 ECO_BUILD ?= build/flow_eco
 ECO_EDIT  ?= $(CURDIR)/flow/eco_repair.tcl
-# incremental: route only the patch's nets, with a route of every net as the fallback; full: that route alone
-ECO_ROUTE ?= incremental
+# full (the default): route every net again from its guides; incremental: route only the patch's nets, with the full
+# route as the fallback. The incremental route did not converge on run f1 (runs/r26) and cost 40 minutes before the
+# fallback, so it is not the default
+ECO_ROUTE ?= full
 # 1: trim the clock's delay chains at the taps on the extracted parasitics first (flow/eco_repair.tcl)
 ECO_CLOCK_TRIM ?= 1
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \

@@ -47,7 +47,7 @@ verdict_of() {
 if want flow; then
     stage flow make --no-print-directory gds NUM_CORES="$NUM_CORES" || exit 1
 fi
-# The ECO trims the clock and routes only its own nets; should its session stop, it runs again as run c3's did
+# The ECO trims the clock and routes every net again (ECO_ROUTE=full); should its session stop, it runs again without the trim
 if want eco; then
     if ! stage eco make --no-print-directory eco ECO_FROM=build/flow ECO_BUILD=build/flow_eco NUM_CORES="$NUM_CORES"; then
         failures=$((failures - 1))

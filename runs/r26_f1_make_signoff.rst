@@ -236,10 +236,11 @@ The second try passed pin access but did not converge. Violations after each ite
 It was stopped after 33 minutes (ten iterations, 42 GB peak), longer than the whole full route of the run (43
 minutes) would have left. Cause, as far as read: the untouched nets keep their wires but lose their guides, so the
 router cannot rip up a neighbour of a new hold buffer, and the spacing conflicts between the new cells' M1 and M2
-access and the kept wires stay. The ORFS notes report the same kind of retry routing 40 hold buffers clean in 15
+access and the kept wires stay. Sign-off's notes on closing (``signoff help closing``, section "asap7, at 20,000 cells and more") report the same kind of retry routing 40 hold buffers clean in 15
 minutes where the router could move neighbours. The next step is to keep the guides, and free the wires, of the nets
 within a few rows of each changed cell, so that the router can move them; that has not been written. Until then the
-full route is what closes the ECO (run f1: 2,582 s, no violation), after the incremental tries fail.
+full route closes the ECO (run f1: 2,582 s, no violation), and it is the default again (``ECO_ROUTE=full``, commit
+after this record), so that ``make signoff`` does not spend 40 minutes on incremental tries first.
 
 After the run
 -------------

@@ -89,7 +89,7 @@ Open:
   minutes, clean). With the pin now found in the router's output (`flow/eco.tcl`), a second `make eco` on run f1
   retried on that net, passed pin access, and then stayed at 178 spacing violations on M1 and M2 for six iterations,
   so it was stopped after 33 minutes (`runs/r26`): the untouched nets keep their wires without guides, so the router
-  cannot move a new cell's neighbours. The full route stays the way the ECO closes, after the incremental tries.
+  cannot move a new cell's neighbours. The full route is therefore the default again (`ECO_ROUTE=full`, as in run c3); run f1 was made with the incremental default and its fallback.
 - The trunk is one net from the root to every tap, 10.6 to 136.9 um long: the taps are brought to one arrival by the
   delay chains, not by equal trunk lengths.
 - Hand-off views of run vt-f1 were not built, since 1.3 is not released.
@@ -102,7 +102,7 @@ Open:
 | `bash .ci/run` | The test command: model checks, bench cases up to date, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), the four-state reset simulation, the LMS latency check and the gated-clock check beside the flow through global placement, then its constraint, floorplan and scan checks and `signoff run --early` on the placed database (9 minutes on a clean clone at commit `dc19c6d`) |
 | `make cases` | Writes the bench cases from the reference model (`model/gen_cases.py`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | The flow stages into `build/flow` |
-| `make eco ECO_FROM=...` | The repair ECO on a routed run, into `build/flow_eco`: it trims the clock on extracted parasitics, repairs what is left, and routes only the patch's nets (`ECO_ROUTE=incremental`, the default; a DRT-1231 stop destroys the named net's wire too and routes again, up to three times, and any other failure routes every net again from its guides; in run f1 the retry could not find the pin, and once it could, the route did not converge (`runs/r26`), so the full route closes the ECO), or every net (`ECO_ROUTE=full`); each route's time is a metric of the ECO's log |
+| `make eco ECO_FROM=...` | The repair ECO on a routed run, into `build/flow_eco`: it trims the clock on extracted parasitics, repairs what is left, and routes every net again from its guides (`ECO_ROUTE=full`, the default); `ECO_ROUTE=incremental` routes only the patch's nets, retries after a DRT-1231 stop with the named net's wire destroyed, and falls back to the full route, but it did not converge on run f1 (`runs/r26`); each route's time is a metric of the ECO's log |
 | `make vt_eco VT_FROM=...` | The Vt recovery ECO on a copy of a closed run, into `build/flow_vt`, with its final report, GDS and the timing of `func` |
 | `make signoff` | The whole sign-off from committed files (`flow/signoff.sh`): the flow to GDS, the repair ECO, `signoff run` of `scrx`, the Vt ECO and `signoff run` of `scrx_eco` beside it, then the project's own checks, with each stage's time in `build/signoff_run/times.txt` |
 | `make handoff HANDOFF_DB=...` | GDS, LEF, Liberty at SS and FF, netlists, SPEF and SDC of a routed database into `build/handoff`, then the LEF and each Liberty model read back as a macro of an empty top |
