@@ -28,6 +28,10 @@ skew now meets the plan's 30 ps at SS, but the register files lead the flops by 
 three attempts of the structure at that figure and at the insertion delay are spent (`signoff/pending`). By the rule
 of the release, 1.3 is therefore not released, and release 1.2 stands.
 
+Since run f1 the flow has changed in one respect: the repair ECO routes every net again from the start
+(`ECO_ROUTE=full`, as in run c3) instead of trying the incremental route first, which in run f1 stopped after 6
+minutes and fell back to the same full route. No run has been made of that change.
+
 | Target | Specification | Release 1.2 (runs c3, vt3; `9da009b`) | Run f1 and vt-f1 (`96e59f6`) | State |
 |---|---|---|---|---|
 | Clock, setup at SS (0.63 V, 100 C, 5% OCV) | 1.0 GHz, slack >= 0 | +17.0 ps (`func`), +6.67 ns (`shift`); Vt ECO +17.3 ps | +15.0 ps (`func`), +6.67 ns (`shift`); Vt ECO +15.2 ps | met |
@@ -89,7 +93,8 @@ Open:
   minutes, clean). With the pin now found in the router's output (`flow/eco.tcl`), a second `make eco` on run f1
   retried on that net, passed pin access, and then stayed at 178 spacing violations on M1 and M2 for six iterations,
   so it was stopped after 33 minutes (`runs/r26`): the untouched nets keep their wires without guides, so the router
-  cannot move a new cell's neighbours. The full route is therefore the default again (`ECO_ROUTE=full`, as in run c3); run f1 was made with the incremental default and its fallback.
+  cannot move a new cell's neighbours. The full route is therefore the default again (`ECO_ROUTE=full`, as in run
+  c3); run f1 was made with the incremental default and its fallback.
 - The trunk is one net from the root to every tap, 10.6 to 136.9 um long: the taps are brought to one arrival by the
   delay chains, not by equal trunk lengths.
 - Hand-off views of run vt-f1 were not built, since 1.3 is not released.
