@@ -13,9 +13,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built == 1} {
     set_clock_uncertainty -setup 60 [get_clocks clk]
 }
 
-# Hold the flops in shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -53,6 +50,8 @@ set_output_delay {*}$outside -max 450 $output_ports
 set_output_delay {*}$outside -min 0 $output_ports
 
 # Scan chains, south edge
+# scan_en is left free, so its tree is timed with the scan ports' budget to every scan flop's SE, the clock gates' SE
+# and the scan_out gates, and both the shift and the capture paths are timed at the shift period.
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay {*}$outside -max 3000 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs

@@ -127,13 +127,15 @@ tree_trial:
 		RUN_LOG_NAME_STEM=tree_trial run
 
 # Setup and hold of a routed database in func at SS and FF, on extracted parasitics, one corner a session as sign-off
-# times them, and the scan enable's tree at SS and FF, which both modes hold by case analysis. shift is left to
-# sign-off: with scan_en held at 1, OpenSTA passes no clock edge through the clock gates (SE at 1), so a session of
-# the flow's own leaves the gated registers untimed in shift (run t2: +7.7 ps here against sign-off's -2.4 ps).
+# times them, and the insertion delay of the scan enable's tree at SS and FF from the port, which func holds by case
+# analysis. The shift mode, with scan_en free and its 3.0 ns input budget, is left to sign-off. The tree may take at
+# most MODES_SCAN_EN_MAX_PS: the 10 ns shift period less that budget, the 30 ps setup uncertainty and 70 ps for the
+# SE pins' setup time and the clock skew.
 MODES_DB  ?= $(or $(DB),$(abspath $(FLOW_RESULTS))/6_final.odb)
 MODES_DIR ?= build/modes
+MODES_SCAN_EN_MAX_PS ?= 6900
 MODES_RUN  = $(ORFS) WORK_HOME=$(abspath $(MODES_DIR))/work ASAP7_USE_VT="LVT SLVT RVT" \
-	RUN_SCRIPT=$(CURDIR)/flow/report_modes.tcl MODES_DB=$(abspath $(MODES_DB))
+	RUN_SCRIPT=$(CURDIR)/flow/report_modes.tcl MODES_DB=$(abspath $(MODES_DB)) MODES_SCAN_EN_MAX_PS=$(MODES_SCAN_EN_MAX_PS)
 mode_report:
 	mkdir -p $(MODES_DIR)
 	rm -f $(MODES_DIR)/*.txt $(MODES_DIR)/*.spef

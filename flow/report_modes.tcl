@@ -3,7 +3,8 @@
 # MODES_DB: the database; MODES_SDC: the mode's constraints; MODES_NAME: the mode's name for the report;
 # MODES_SPEF: a SPEF to read instead of extracting (optional). Prints one TIMING line for each corner loaded, and,
 # with MODES_SCAN_ENABLE=1 in a session of one corner (CORNERS, label MODES_CORNER_LABEL), the insertion delay and
-# slew of the scan enable's buffer tree, which both modes hold by case analysis and so leave untimed.
+# slew of the scan enable's buffer tree, which func holds by case analysis. Sign-off times the tree in the shift mode
+# with the scan ports' 3.0 ns budget; this report fails when the insertion delay exceeds MODES_SCAN_EN_MAX_PS.
 
 proc fail {message} {
     puts "FAIL: $message"
@@ -113,9 +114,14 @@ if {[info exists ::env(MODES_SCAN_ENABLE)] && $::env(MODES_SCAN_ENABLE)} {
     if {![llength $loads] || $worst_pin eq ""} {
         fail "no timed load found on the scan enable's tree"
     }
-    set line [format "SCAN_EN %s loads %d insertion_ps %.1f slew_ps %.1f latest %s" $label [llength $loads] \
-        $worst_arrival $worst_slew $worst_pin]
+    set limit $::env(MODES_SCAN_EN_MAX_PS)
+    set line [format "SCAN_EN %s loads %d insertion_ps %.1f max_ps %.1f slew_ps %.1f latest %s" $label \
+        [llength $loads] $worst_arrival $limit $worst_slew $worst_pin]
     puts $line
     puts $report $line
+    if {$worst_arrival > $limit} {
+        close $report
+        fail [format "the scan enable's tree takes %.1f ps at %s, more than %.1f" $worst_arrival $label $limit]
+    }
 }
 close $report

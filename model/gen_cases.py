@@ -335,7 +335,7 @@ def run_reset_idle(capture):
                    "flight, rst_n is first sampled low 2 cycles after that boundary, and after reset channel 1 "
                    "restarts on slot 2 from identity taps",
                    "Reset in mid-traffic: rst_n is first sampled low during channel 1's burst in the second "
-                   "stretch, two more beats leave and the rest of the burst is cut"]
+                   "stretch, the beat sampled on that edge is the last, and the rest of the burst is cut"]
     case.reset(0, 10)
     for channel, (slot, mu, t) in enumerate(((0, 3, 10), (2, 3, 20), (4, 4, 30), (7, 4, 40))):
         case.hop(t, channel, slot, mu)

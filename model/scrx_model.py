@@ -203,7 +203,7 @@ class ScrxModel:
                     first_low = n
                 if not in_reset:
                     if release is not None:
-                        epochs.append(Epoch(release, n, n + 2))
+                        epochs.append(Epoch(release, n, n))
                         release = None
                     in_reset = True
             elif in_reset:
@@ -368,7 +368,7 @@ class ScrxModel:
 
         expect = []
         for n in range(length):
-            compare = int(first_low is not None and n >= first_low + 3)
+            compare = int(first_low is not None and n >= first_low + 1)
             beat = outputs[n] or (0, 0, 0, 0, 0, 0)
             expect.append(Expect(compare, ready[n], *beat))
         return Result(expect, bursts, events)

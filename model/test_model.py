@@ -163,8 +163,8 @@ def test_reset_in_traffic():
         lines[n] = (0,) + lines[n][1:]
     run = ScrxModel(4).run(lines)
     equal([line.cfg_tready for line in run.expect[1089:1093]], [1, 1, 0, 0])
-    equal([line.out_tvalid for line in run.expect[1090:1095]], [1, 1, 1, 0, 0])
-    equal(run.bursts[0].beats, 1092 - 1086 + 1)
+    equal([line.out_tvalid for line in run.expect[1089:1093]], [1, 1, 0, 0])
+    equal(run.bursts[0].beats, 1090 - 1086 + 1)
 
 
 def main():

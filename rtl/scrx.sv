@@ -433,6 +433,7 @@ module scrx #(
   scrx_output u_output (
     .clk            (clk),
     .rst            (rst),
+    .rst_n          (rst_n),
     .cycle_count    (cycle_count),
     .desc_written   (desc_written),
     .desc_slot      (desc_slot),

@@ -3,6 +3,7 @@
 module scrx_output (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 rst_n,
   input  logic [9:0]           cycle_count,
 
   // descriptors from the burst writer, indexed by {buffer, channel}
@@ -143,9 +144,10 @@ module scrx_output (
   assign data_entry = {data_buffer, data_channel};
   assign data_fill = desc_fill[data_entry];
 
-  // Drive the port registers, all zero outside a beat and zero data in a fill burst
+  // Drive the port registers, all zero outside a beat and zero data in a fill burst. The reset pin clears them on the
+  // edge that first samples it low, so that no beat leaves during reset.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst || !rst_n) begin
       out_tdata <= 64'd0;
       out_tvalid <= 1'b0;
       out_tlast <= 1'b0;
