@@ -78,8 +78,9 @@ Bench runs are runs of the top-level testbench, named by their ``test`` argument
      - ``cfg_tready`` is high on the edge at which ``rst_n`` falls, so a word is accepted on the reset edge. Gating
        ``cfg_tready`` with the raw reset needs 1130 ps in a 1000 ps period.
      - Medium
-     - ``rst_n`` is registered at its pin, that register clears ``cfg_tready``, and the rest of the block resets one
-       cycle later. A packet in progress at reset is lost whole.
+     - ``rst_n`` clears the ``cfg_tready`` and ``out_*`` port registers on the edge that first samples it low, and
+       the rest of the block resets one cycle later from a register at the pin. A packet in progress at reset is lost
+       whole, and no beat leaves during reset.
      - Bench run ``reset_packet``
    * - R10
      - A macro clock 60 ps early at SS is only about 35 ps early at FF, while the macro input hold (50 ps, typical

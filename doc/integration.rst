@@ -91,13 +91,14 @@ hand-off set carry the same tree as clock-tree-path arcs, which your timer appli
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is timed like a configuration input, so if your reset source is
 asynchronous you must synchronize it to ``clk`` before the pin. Hold ``rst_n`` low for at least two cycles. The block
-registers ``rst_n`` at the pin, drops ``cfg_tready`` in the cycle after it first samples ``rst_n`` low, and resets the
-rest of its logic one cycle later.
+drops ``cfg_tready`` and clears every ``out_*`` port register in the cycle after it first samples ``rst_n`` low, and
+resets the rest of its logic one cycle later from a register at the pin.
 
 Start-up takes 20 cycles. After the first edge that samples ``rst_n`` high, the block writes identity taps into its tap
 macros, and ``cfg_tready`` rises 20 cycles after that edge. The specification calls this cycle ``t = 0``. Capture
 before it is ignored, every channel is idle, and no hop is pending. A reset discards every pending hop and a packet
-in progress, and no beat leaves later than two cycles after the edge that first samples ``rst_n`` low.
+in progress, and no beat leaves after the edge that first samples ``rst_n`` low: ``out_tvalid`` and every other ``out_*``
+signal are 0 from the next cycle until the reset ends.
 
 Driving a hop
 -------------

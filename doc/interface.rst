@@ -89,12 +89,12 @@ cycles after the boundary, so at most 128 of every 512 cycles carry a beat.
 Reset
 -----
 
-``rst_n`` is registered at its pin. That register clears ``cfg_tready`` in the cycle after ``rst_n`` is first sampled
-low, and the rest of the block is reset one cycle later from a registered copy.
+``rst_n`` clears ``cfg_tready`` and the ``out_*`` port registers on the edge that first samples it low, and is
+registered at its pin; the rest of the block is reset one cycle later from that registered copy.
 
 * A configuration word accepted on the edge that first samples ``rst_n`` low is lost, with the rest of its packet.
-* Beats scheduled in the two cycles after that edge still leave, and none leaves later. A burst cut by reset is not
-  resent.
+* No beat leaves after that edge: every ``out_*`` signal, ``out_tvalid`` with them, is 0 from the next cycle until the
+  reset ends. A burst cut by reset is not resent.
 * The tap macros are written with identity taps after the reset ends. ``cfg_tready`` rises 20 cycles after the first
   edge that samples ``rst_n`` high (``t = 0``), and a word presented in the first cycle after reset is accepted then.
 * Capture is ignored until ``t = 0``. All channels are idle and no hop is pending.

@@ -213,7 +213,8 @@ Reset
 
 A reset clears the whole block and discards every pending hop, burst and packet. If ``rst_n`` is first sampled low at
 ``E(x)``, a configuration word accepted at ``E(x)`` is lost with the rest of its packet, ``cfg_tready`` is 0 from cycle
-``x + 1`` on, and no beat is sent after cycle ``x + 2``. The time origin restarts as above when reset ends.
+``x + 1`` on, and every ``out_*`` signal is 0 from cycle ``x + 1`` until the reset ends, as the AXI4-Stream reset
+rule asks of ``out_tvalid``. The time origin restarts as above when reset ends.
 
 Clock gating
 ------------

@@ -23,7 +23,8 @@ Testbench
 ``tb/scrx_tb.sv`` drives each case cycle by cycle and compares every output with the expectation. It also checks, on
 its own reading of the specification, that outputs are 0 outside beats, that bursts have 32 beats with ``out_tlast``
 on the last and constant tags, that beats fall only in the 32 to 159 cycles after a boundary, that fill data is 0,
-that ``cfg_tready`` follows the reset rules, and it measures the burst interval. The tap and burst macro wrappers
+that ``cfg_tready`` follows the reset rules, that no beat leaves after the edge that first samples ``rst_n`` low, and
+it measures the burst interval. The tap and burst macro wrappers
 assert in every run that no write meets a read of the same word.
 
 ================  =====================================================================================
