@@ -156,9 +156,9 @@ A few cases need care:
 * A hop to a slot that another channel holds at the boundary is discarded. Hops are decided in channel order, so a
   slot released by a lower-numbered channel can be taken by a higher-numbered one at the same boundary. To pass a slot
   the other way, release it one boundary earlier.
-* A second packet for a channel replaces its pending hop as soon as it is accepted. If the replacement is accepted in
-  the last 16 cycles before a boundary, the earlier hop is gone and the replacement waits for the next boundary, so
-  nothing changes at this one.
+* A second packet for a channel replaces its pending hop as soon as it is accepted. If the replacement's last word is
+  accepted after ``t = 512B - 16``, it waits for the next boundary, and an earlier hop that was already due is still
+  decided at this one.
 * A hop to the channel's own slot restarts the oscillator and gives a fill burst, as any other hop does.
 
 Keep-out for the process and thermal monitor

@@ -43,7 +43,9 @@ and ``cfg_tready`` are 1.
 Word  Bits     Field
 ====  =======  ============================================================
 0     31:24    Packet type, must be ``0x48``
-0     23:20    Step size ``mu``, 0 to 15
+0     23:20    Step size ``mu``, 0 to 15. With capture at the decision level, mu 0 makes the update diverge with
+               16-bit taps, and mu 0 to 7 with 10-bit taps. Each doubling of the capture level needs a mu about two
+               higher.
 0     16       Idle. When 1 the channel goes idle, and slot, word and step size are ignored
 0     10:8     Slot, 0 to 7
 0     1:0      Channel, 0 to 3

@@ -147,6 +147,13 @@ In the RTL the write reaches the macros exactly 15 cycles after the row's read, 
 registered. Fifteen is odd, so a write of row ``p`` always falls in a cycle that reads the other row and never meets a
 read of the same word, even when a slot passes to another channel at a boundary.
 
+Decision-directed adaptation is not guaranteed to separate the polarizations. Near a 45 degree polarization rotation,
+or with the carrier 45 degrees from a QPSK axis, a row can settle on a mixture or both rows on one polarization. The
+slot's bank keeps such taps across hops until a reset writes identity taps again.
+
+The taps follow a residual carrier offset only through the update. Keep the carrier within 10 kHz of the frequency
+that ``W`` sets.
+
 Tap storage and initialization
 ------------------------------
 
