@@ -81,12 +81,13 @@ block's registers, from which every port budget counts:
 ======  ====================================  ==============================
 Corner  Mean clock arrival at the registers    Spread of the port registers
 ======  ====================================  ==============================
-SS      302.4 ps                              within 39.8 ps of the mean
-TT      230.3 ps                              within 50 ps (sign-off limit)
-FF      189.3 ps                              within 50 ps (sign-off limit)
+SS      361.3 ps                              within 17.6 ps of the mean
+TT      275.6 ps                              within 16.1 ps of the mean
+FF      227.0 ps                              within 14.6 ps of the mean
 ======  ====================================  ==============================
 
-These are sign-off's figures for run c3 and its Vt ECO run vt3 (release 1.2), with the clock pin driven by a ``BUFx4_ASAP7_75t_L``. The Liberty models of the
+These are sign-off's figures for run g1 and its Vt ECO run vt-g1 (release 1.3), with the clock pin driven by a
+``BUFx4_ASAP7_75t_L``. The Liberty models of the
 hand-off set carry the same tree as clock-tree-path arcs, which your timer applies when the clock is propagated.
 
 ``rst_n`` is synchronous to ``clk`` and active low. It is timed like a configuration input, so if your reset source is
@@ -213,20 +214,18 @@ The block has 16 scan chains of mux-D flops, from ``scan_in[i]`` to ``scan_out[i
 inverted at every flop that it passes, so your patterns must follow the order and length of each chain, which the flow
 reports after stitching.
 
-``scan_en`` reaches 12,373 pins (every scan flop's SE and the clock gates' SE) through a buffer tree. Sign-off holds it
-constant in both modes, so the tree is timed in neither, and it was measured on its own (``make mode_report``, run c1,
-extracted):
+``scan_en`` reaches 12,410 pins (every scan flop's SE and the clock gates' SE) through a buffer tree, and the
+``scan_out`` gates. Sign-off times it in the shift mode at 100 MHz, at SS, TT and FF, with the 3.0 ns input budget of
+the table above, so drive it like ``scan_in``: settled within 3.0 ns of an edge of ``clk`` and held until the edge
+after it. On run vt-g1 the tree leaves 2.23 ns of setup slack at SS, to ``u_output/out_tdata[54]``'s SE, and
+3.44 ns through the ``scan_out`` gates. Its insertion delay from the pin (``make mode_report``, extracted):
 
-======  ============================  ================  =======================
+======  ============================  ================  ====================================
 Corner  Insertion delay (latest pin)  Slew at the pins  Latest pin
-======  ============================  ================  =======================
-SS      2,984 ps                      258 ps            ``u_eq_gate/u_cell/SE``
-FF      1,782 ps                      206 ps            ``u_eq_gate/u_cell/SE``
-======  ============================  ================  =======================
-
-``scan_en`` must therefore be stable at the pin at least 3.1 ns before the edge of ``clk`` at which the block captures,
-and before the first shift edge after a capture. At 100 MHz that leaves the test controller the 3.0 ns of the table
-above with margin.
+======  ============================  ================  ====================================
+SS      4,630 ps                      287 ps            ``u_output/out_tdata[52]``, SE
+FF      2,154 ps                      212 ps            ``u_output/out_tdata[52]``, SE
+======  ============================  ================  ====================================
 
 In functional mode hold ``scan_en`` at 0. The block is timed with it constant, ``scan_in`` is then ignored, and
 ``scan_out`` is held low, because each chain's last flop reaches its port through a gate on ``scan_en`` beside a port
@@ -259,10 +258,10 @@ corners loaded the fast model takes the slow clock-to-output and hides hold miss
 models are nominal: they carry no OCV derate and no port load, so apply your own derates at the top. They carry the
 block's tree as clock-tree-path arcs, so time them with a propagated clock.
 
-``make handoff`` reads the LEF and each model back into an otherwise empty top as a check. On the views of run vt
-(``runs/r16_handoff_views.rst``) the LEF gives a 224.856 x 162.0 um block with 177 pins, every one of its 175 signal
-pins is in both models, the clock reaches ``out_tvalid`` in 449.6 ps at SS and 269.1 ps at FF, and an input launched
-at zero clock latency misses hold by up to 232 ps at SS. That last figure is the block's own latency, so your tree
+``make handoff`` reads the LEF and each model back into an otherwise empty top as a check. On the views of run vt-g1
+(``runs/r27_g1_reset_and_scan_en.rst``) the LEF gives a 224.856 x 162.0 um block with 177 pins, every one of its 175
+signal pins is in both models, the clock reaches ``out_tvalid`` in 485.0 ps at SS and 292.8 ps at FF, and an input
+launched at zero clock latency misses hold by up to 212.5 ps at SS (``scan_in[11]``). That last figure is the block's own latency, so your tree
 must deliver the clock to the neighbouring registers at the block's mean arrival (see "Clock and reset").
 
 The SRAM macros have a typical view only, and the block's timing derates them by 10%. Figures in the Liberty models

@@ -1,24 +1,53 @@
-Release 1.3 (not released)
-==========================
+Release 1.3
+===========
 
-Release 1.3 is to deliver the designed clock structure (feeder, root, trunk and taps, twelve region gates, trimmed
-local trees, lane bands) and the incremental route of the repair ECO. It is not released, and release 1.2 below stays
-the release.
+Release 1.3 of ``scrx`` delivers the block as the Vt recovery ECO (run vt-g1) of run g1, with its hand-off views
+(``runs/r27_g1_reset_and_scan_en.rst``). It mends a fault of release 1.2 and earlier: two beats of a cut burst left
+after the edge that first sampled ``rst_n`` low, against the AXI4-Stream rule that ``TVALID`` is low during reset.
+Every ``out_*`` port register is now cleared on that edge. Release 1.2 should not be used.
 
-Its ``make signoff`` from a clean checkout of commit ``96e59f6``, run f1 (``runs/r26_f1_make_signoff.rst``), went
-through in one piece in 3 hours 33 minutes with 12 threads. The flow routed with no router violation, the repair ECO
-added 40 hold buffers and routed every net again with no violation, and the Vt recovery ECO (run vt-f1) reached
-35.00% RVT with 0.81% SLVT. Both sign-off runs of ``make signoff`` failed on ``record`` alone: ``runs/signoff.csv``
-held run c2's figures, and the structure routes 456,785 um of wire against 421,234 um. ``signoff run --record`` on
-the same databases then read SIGNOFF PASS for ``scrx`` on run f1 and for ``scrx_eco`` on run vt-f1, and
-``runs/signoff.csv`` holds their figures.
+Run g1 is one ``make signoff`` from a clean checkout of commit ``9e3fa0d`` with 12 threads. The flow, the repair ECO
+and the Vt ECO ran through; the two sign-off stages of that run were killed by the machine's memory limit, because a
+second sign-off run was started beside them, and ``signoff run --record`` on the same databases then read **SIGNOFF
+PASS** on both levels: ``scrx`` on run g1 (27 passed) and ``scrx_eco`` on run vt-g1 (28 passed). By the project's
+rule the design is not signed off: no ``make signoff`` has passed in one piece, and ``make skew_report`` misses the
+plan's own clock figures (``signoff/pending``).
 
-Against release 1.2, run f1 has register skew of 28.5 ps at SS (68.7 ps), the port registers within 13.2 ps of their
-mean (39.8 ps), a clock network of 14.36 mW (17.2 mW) and a block of 117.8 mW (119.8 mW) on the workload at TT, for
-setup +15.0 ps (+17.0) and hold at FF +2.9 ps (+3.3). Two of the plan's own figures miss after three recorded
-attempts of the structure, and that keeps it from release: the latest tap macro leads the flop mean by 23.4 ps at FF
-against 40 ps, and the mean flop arrives 332.1 ps after the pin at SS against run c3's 311.5 ps (``signoff/pending``).
-``make skew_report`` fails on the first. No hand-off views of run vt-f1 were built.
+What changed since release 1.2
+------------------------------
+
+* Every ``out_*`` port register is cleared on the edge that first samples ``rst_n`` low, as ``cfg_tready`` already
+  was, so no beat leaves during reset (the specification, interface and integration notes say so in place of the two-cycle
+  drain). The locked bench checks it with no beat allowed after that edge.
+* Sign-off times ``scan_en`` in the shift mode with its 3.0 ns budget, to every SE pin and through the ``scan_out``
+  gates; release 1.2 held it constant in both modes and left its tree untimed. Run vt-g1 leaves 2.23 ns of setup at
+  SS on that tree.
+* The designed clock structure (feeder, root, trunk and taps, twelve region gates, trimmed local trees, lane bands),
+  first routed in run f1 (``runs/r26``): register skew 30.0 ps at SS (68.7 ps in release 1.2), the port registers
+  within 17.6 ps of their mean (39.8 ps), a clock network of 14.56 mW.
+* Setup at SS +8.5 ps and hold at FF +1.5 ps (+17.0 and +3.3 ps in release 1.2); Vt ECO +8.3 and +1.5 ps.
+
+What is delivered
+-----------------
+
+* The RTL, its testbench, reference model and bench cases, and the constraints of both modes.
+* The flow that rebuilds runs g1 and vt-g1 from a clean checkout (``make signoff``).
+* The hand-off views of run vt-g1 (``make handoff HANDOFF_DB=build/flow_vt/results/asap7/scrx/base/6_final.odb`` after
+  ``make signoff``): GDS, LEF, Liberty at SS and FF (each written in a session with its own corner alone), the netlist
+  with and without supply pins, SPEF and the SDC of each mode, each Liberty model read back with the LEF as a macro
+  of an empty top. They are built, not kept in the repository. :doc:`integration` says how to use them.
+
+Known limits
+------------
+
+* ``make skew_report`` fails: the latest tap macro leads the flop mean by 26.2 ps at FF against the plan's 40 ps, the
+  mean flop arrives at 370.4 ps at SS against run c3's 311.5 ps, and register skew is 30.0 ps at SS against 30 ps.
+* Hold at FF is thin: +1.5 ps on a ``scan_in`` path.
+* The Vt ECO judges slack in ``func``, where ``scan_en`` is held at 0, so it moves the scan enable's buffers to RVT:
+  the tree's insertion delay grows from 3.38 to 4.63 ns at SS, inside the shift budget.
+* Utilization is 52.5% on the fixed outline against 54%.
+* The SRAM macros have a typical view only, so power, IR drop and the paths through them are estimates.
+* The hand-off LEF has not been read by a top-level router, and its Liberty models are nominal (no OCV).
 
 Release 1.2
 ===========

@@ -105,11 +105,14 @@ is routed. Both were seen failing on bad inputs: the floorplan check on a keep-o
 report on every run so far. The utilization band fails on both sides since run c1: the routed band of 51 to 57% was
 seen failing on run c1's placed database (49.4%).
 
-``make mode_report`` times ``func`` at SS and FF, one corner a session, and the scan enable's tree, which sign-off holds
-constant. It uses the flow's nominal RC, where sign-off takes maximum RC at SS and minimum RC at FF, so it can differ
-from sign-off where wires dominate a path (run c1: hold into the burst macros' read-data registers -26.2 ps here at
-SS, +31.6 ps in sign-off). It leaves ``shift`` to sign-off, because with ``scan_en`` held at 1 OpenSTA passes no clock
-edge through the clock gates and leaves the gated registers untimed.
+``make mode_report`` times ``func`` at SS and FF, one corner a session, and measures the insertion delay of the scan
+enable's tree from the port, which fails above ``MODES_SCAN_EN_MAX_PS`` (6.9 ns: the 10 ns shift period less the 3.0
+ns input budget, the setup uncertainty and 70 ps for the SE pins' setup and the clock skew; seen failing on run g1
+with the limit set to 1,000 ps). It uses the flow's nominal RC, where sign-off takes maximum RC at SS and minimum RC
+at FF, so it can differ from sign-off where wires dominate a path (run c1: hold into the burst macros' read-data
+registers -26.2 ps here at SS, +31.6 ps in sign-off). It leaves ``shift`` to sign-off, which times it with ``scan_en``
+free and its 3.0 ns budget, so that the tree, the clock gates' SE pins and the ``scan_out`` gates are timed at SS and
+FF.
 
 ``flow/vt_recovery.tcl`` (``make vt_eco``) leaves XOR, XNOR and half-adder cells at their flavour, because with three
 corners loaded their RVT views miss an arc that only the FF library has, so hold at FF could read better than it is.

@@ -46,6 +46,10 @@ f1       96e59f6  global route       +0.075 / 0        +15.0      0         -   
 f1       96e59f6  routed             +9.5 / 0          -6.1       0         0         125.4k  -
 f1 ECO   96e59f6  ECO, sign-off      +15.0 / 0         +2.9       0         0         125.5k  16,192 (52.2%)
 vt-f1    96e59f6  Vt ECO, sign-off   +15.2 / 0         +5.4       0         0         125.5k  16,192 (52.2%)
+g1       9e3fa0d  global route       +10 / 0           +15.0      0         -         -       -
+g1       9e3fa0d  routed             +13.7 / 0         +6.1       0         0         -       -
+g1 ECO   9e3fa0d  ECO, sign-off      +8.5 / 0          +1.5       0         0         126.1k  16,276 (52.5%)
+vt-g1    9e3fa0d  Vt ECO, sign-off   +8.3 / 0          +1.5       0         0         126.1k  16,276 (52.5%)
 =======  =======  =================  ================  =========  ========  ========  ======  ==================
 
 Records of the runs that decided something:
@@ -80,3 +84,5 @@ Records of the runs that decided something:
 * ``r26_f1_make_signoff.rst``: run f1, ``make signoff`` of the designed structure in one piece: routed clean, both
   levels signed off once their figures were recorded, register skew 28.5 ps at SS; the macros' lead at FF and the
   insertion delay miss.
+* ``r27_g1_reset_and_scan_en.rst``: run g1, the east port registers cleared by the reset pin and ``scan_en`` timed in
+  shift, laid out by ``make signoff`` and signed off on both levels with ``--record``; hand-off views of run vt-g1.
