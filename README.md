@@ -110,7 +110,7 @@ commit `73d8b10`) and `flow/tree_trial.tcl` (`make tree_trial`, tried on run c2 
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | The test command: model checks, bench cases up to date, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), the four-state reset simulation, the LMS latency check and the gated-clock check beside the flow through global placement, then its constraint, floorplan and scan checks and `signoff run --early` on the placed database (9 minutes on a clean clone at commit `dc19c6d`) |
+| `bash .ci/run` | The test command: model checks, bench cases up to date, `signoff run --only lock,design,bench,coverage,mutants` (coverage of 90% of lines and branches included), the four-state reset simulation, the LMS latency check and the gated-clock check beside the flow through global placement, then its constraint, floorplan and scan checks and `signoff run --early` on the placed database (10 minutes on a clean clone at commit `a924feb`, 7 passed) |
 | `make cases` | Writes the bench cases from the reference model (`model/gen_cases.py`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make gds` | The flow stages into `build/flow` |
 | `make eco ECO_FROM=...` | The repair ECO on a routed run, into `build/flow_eco`: it trims the clock on extracted parasitics, repairs what is left, and routes every net again from its guides (`ECO_ROUTE=full`, the default); `ECO_ROUTE=incremental` routes only the patch's nets, retries after a DRT-1231 stop with the named net's wire destroyed, and falls back to the full route, but it did not converge on run f1 (`runs/r26`); each route's time is a metric of the ECO's log |
